@@ -279,3 +279,6 @@ puts "scan: scan_en reaches [llength $enables] scan flops and [llength $other_lo
 
 # reset trees, in the same pass after global placement
 source [file join [file dirname [info script]] reset_tree.tcl]
+
+# supply pins of the cells added here
+global_connect

@@ -24,6 +24,8 @@ report_wns -digits 3
 report_tns -digits 3
 report_wns -min -digits 3
 report_tns -min -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_clock_skew -digits 3
 report_clock_latency -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
