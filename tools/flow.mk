@@ -248,6 +248,20 @@ $(ROUTE_DIR)/timing.rpt: $(ROUTE_DIR)/route.def flow/stage_timing.tcl
 .PHONY: route
 route: $(ROUTE_DIR)/route.def $(ROUTE_DIR)/timing.rpt
 
+# the database comes with the DEF, for the rules that read it
+$(PLACE_DIR)/placed.odb: $(PLACE_DIR)/placed.def ;
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.def ;
+
+# constraints, placement, supplies and wiring of the routed database, with the router's markers and the stage timing
+$(ROUTE_DIR)/checks.log: $(ROUTE_DIR)/route.def flow/route_checks.tcl $(SDC_FILE)
+	ODB_FILE=$(@D)/route.odb SDC_FILE=$(SDC_FILE) SLOW_LIBS='$(SLOW_LIB) $(SRAM_LIBS)' \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/route_checks.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: route-check
+route-check: $(ROUTE_DIR)/checks.log $(ROUTE_DIR)/timing.rpt
+	python3 scripts/check_route.py $(ROUTE_DIR)/checks.log $(ROUTE_DIR)/timing.rpt $(ROUTE_DIR)/drc.rpt signoff/pending
+
 # final database, netlist and DEF for sign-off
 $(FINAL_DIR)/inputs.sha: FORCE $(ROUTE_DIR)/inputs.sha
 	$(call content_stamp,$(TOOL_VERSIONS),$(ROUTE_DIR)/inputs.sha flow/config.mk)
