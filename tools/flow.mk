@@ -290,6 +290,29 @@ $(RESULTS_DIR)/okara_eq.gds: $(FINAL_DIR)/final.def
 .PHONY: gds
 gds: $(RESULTS_DIR)/okara_eq.def $(RESULTS_DIR)/okara_eq.gds
 
+# hand-off views: GDS, abstract LEF, netlists, resolved constraints of each mode, and SPEF and a timing model for
+# each corner, every corner in a session of its own so that no view takes another corner's delays
+HANDOFF_DIR ?= build/handoff
+TYPICAL_LIB := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
+HANDOFF_VIEW = VIEW=$(1) LIBS='$(2) $(SRAM_LIBS)' EXTRACTION_RULES=$(3) ODB_FILE=$(FINAL_DIR)/final.odb OUT_DIR=$(HANDOFF_DIR) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(LAYPNR) -exit -no_init -threads $(THREADS) flow/handoff_views.tcl \
+	>> $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
+
+.PHONY: handoff
+handoff: $(RESULTS_DIR)/okara_eq.gds $(FINAL_DIR)/final.def flow/handoff_views.tcl $(SDC_FILE)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS_DIR)/okara_eq.gds $(HANDOFF_DIR)/
+	MODE=func SDC_FILE=$(SDC_FILE) $(call HANDOFF_VIEW,abstract,$(TYPICAL_LIB))
+	MODE=shift SDC_FILE=$(SDC_FILE) $(call HANDOFF_VIEW,abstract,$(TYPICAL_LIB))
+	sed '/^set_driving_cell/d' $(SDC_FILE) > $(HANDOFF_DIR)/views.sdc
+	SDC_FILE=$(HANDOFF_DIR)/views.sdc $(call HANDOFF_VIEW,slow,$(SLOW_LIB),$(call RCX_RULES,max))
+	SDC_FILE=$(HANDOFF_DIR)/views.sdc $(call HANDOFF_VIEW,typical,$(TYPICAL_LIB),$(call RCX_RULES,nom))
+	SDC_FILE=$(HANDOFF_DIR)/views.sdc $(call HANDOFF_VIEW,fast,$(FAST_LIB),$(call RCX_RULES,min))
+	rm $(HANDOFF_DIR)/views.sdc
+	ls -l $(HANDOFF_DIR)
+
 # layout picture for the README, drawn by OpenROAD from the final DEF
 doc/layout.png: $(RESULTS_DIR)/okara_eq.def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)' DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=600 \
