@@ -5,6 +5,7 @@ SIGNOFF_RUN := signoff run signoff/okara_eq.toml -j $(THREADS)
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/clocks.mk
 
 lock:
 	signoff lock

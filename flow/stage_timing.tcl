@@ -5,7 +5,7 @@ foreach lib $::env([string toupper $corner]_LIBS) {
 read_db $::env(ODB_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(PARASITICS) eq "extraction"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
   set spef [file rootname $::env(ODB_FILE)]_$corner.spef
   write_spef $spef
   read_spef $spef
