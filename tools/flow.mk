@@ -31,6 +31,8 @@ TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAM_LEFS := $(SRAM_NAMES:%=$(SRAM_DIR)/lef/%.lef)
 SRAM_LIBS := $(SRAM_NAMES:%=$(FLOW_DIR)/lib/%_TT_1p8V_25C.lib)
+# the kit's extraction rules: max for the slow corner, nom for the typical and min for the fast
+RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
 
 # The SRAM views limit address and mask slew to 0.04 ns, which no cell meets and which stops repair at the slow
 # corner. The run-time copies drop it, and the constraints' slew limit for the whole design binds those pins instead.
@@ -171,7 +173,9 @@ ORFS_LATE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
 	SRAM_ANTENNA_LEFS='$(SRAM_ANTENNA_LEFS)' CTS_ARGS='$(CTS_ARGS)'
 # each corner in a session of its own, as sign-off times them
 STAGE_TIMING = for corner in slow fast; do \
+	  rules=$(call RCX_RULES,max); [ $$corner = fast ] && rules=$(call RCX_RULES,min); \
 	  STAGE=$(1) ODB_FILE=$(2) SDC_FILE=$(SDC_FILE) PARASITICS=$(3) CORNER=$$corner SLOW_LIBS='$(SLOW_LIB) $(SRAM_LIBS)' \
+	  EXTRACTION_RULES=$$rules \
 	  FAST_LIBS='$(FAST_LIB) $(SRAM_LIBS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/stage_timing.tcl || exit 1; done
 # copies a stage's database into the flow variant under the names that the next stage reads
@@ -251,6 +255,7 @@ route: $(ROUTE_DIR)/route.def $(ROUTE_DIR)/timing.rpt
 # the database comes with the DEF, for the rules that read it
 $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/placed.def ;
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.def ;
+$(FINAL_DIR)/final.odb: $(FINAL_DIR)/final.def ;
 
 # constraints, placement, supplies and wiring of the routed database, with the router's markers and the stage timing
 $(ROUTE_DIR)/checks.log: $(ROUTE_DIR)/route.def flow/route_checks.tcl $(SDC_FILE)
@@ -294,7 +299,6 @@ gds: $(RESULTS_DIR)/okara_eq.def $(RESULTS_DIR)/okara_eq.gds
 # each corner, every corner in a session of its own so that no view takes another corner's delays
 HANDOFF_DIR ?= build/handoff
 TYPICAL_LIB := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
 HANDOFF_VIEW = VIEW=$(1) LIBS='$(2) $(SRAM_LIBS)' EXTRACTION_RULES=$(3) ODB_FILE=$(FINAL_DIR)/final.odb OUT_DIR=$(HANDOFF_DIR) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(LAYPNR) -exit -no_init -threads $(THREADS) flow/handoff_views.tcl \
 	>> $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
