@@ -32,5 +32,5 @@ floorplan-check: place
 placed-slack: place
 	python3 scripts/check_placed_slack.py $(PLACE_DIR)/timing.rpt signoff/pending
 
-ci: model cases docs bench mutants xcheck eqcheck place early floorplan-check placed-slack route route-check scan-shift \
-	eqcheck-layout
+ci: model cases docs bench mutants xcheck equivalence place early floorplan-check placed-slack route route-check scan-shift \
+	equivalence-layout
