@@ -52,11 +52,59 @@ EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_BUDGET_S ?= 1800
 EQ_ENV = EQ_LIBS='$(SLOW_LIB) $(SRAM_LIBS)' EQ_SOURCES='$(RTL_SOURCES)' EQ_THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S)
 
-.PHONY: eqcheck eqcheck-layout
-eqcheck: $(EQ_NETLIST) $(SRAM_LIBS)
+.PHONY: equivalence equivalence-layout
+equivalence: $(EQ_NETLIST) $(SRAM_LIBS)
 	$(EQ_ENV) tools/eqcheck.sh $(CHECKS_DIR)/eqcheck $(EQ_NETLIST) $(EQ_STAGES)
 
-eqcheck-layout: $(LAYOUT_NETLIST_DIR)/okara_eq.v $(SRAM_LIBS)
+equivalence-layout: $(LAYOUT_NETLIST_DIR)/okara_eq.v $(SRAM_LIBS)
 	$(EQ_ENV) tools/eqcheck.sh $(CHECKS_DIR)/eqcheck_layout $< $(EQ_STAGES) scan
+
+# idle-to-full-load ratio of standard-cell power, from the routed netlist and database at the typical corner
+# The flops get one unit of delay, as in the scan shift, and the gates none, so glitches are not counted. The idle
+# window starts at 2,000 ns, once both resets and the configuration resend are over, and runs to the end of the run. The
+# workload window holds five whole burst intervals at 16 lanes and 10 ns, from the first beat of burst 3 to that of
+# burst 8, when both engines are busy throughout. The run stops at the window's end, so a design that finishes
+# sooner fails here and needs its own window.
+POWER_NETLIST ?= $(FINAL_DIR)/final.v
+POWER_DB ?= $(FINAL_DIR)/final.odb
+POWER_DIR ?= $(CHECKS_DIR)/power
+POWER_IDLE_FROM_PS ?= 2000000
+POWER_WORKLOAD_FROM_PS ?= 26280000
+POWER_WORKLOAD_TO_PS ?= 134330000
+POWER_SIM = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify $(CELL_MODELS) $(POWER_NETLIST) tb/okara_eq_tb.sv \
+	--top okara_eq_tb --seed 1 --build-threads $(THREADS) --threads $(THREADS) --activity-scope okara_eq_tb.dut \
+	--status $(@D)/status.txt --status-ended
+
+$(POWER_DIR)/idle/activity.saif: $(POWER_NETLIST) $(CELL_MODELS) tb/okara_eq_tb.sv
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/status.txt
+	$(POWER_SIM) +test=idle --activity $@ --activity-from $(POWER_IDLE_FROM_PS) > $(@D)/sim.log 2>&1; status=$$?; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(@D)/sim.log && [ -s $@ ] \
+	  || { grep -v warning $(@D)/sim.log | tail -5; cat $(@D)/status.txt; rm -f $@; exit 1; }
+
+$(POWER_DIR)/workload/activity.saif: $(POWER_NETLIST) $(CELL_MODELS) tb/okara_eq_tb.sv
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/status.txt
+	$(POWER_SIM) +test=workload --activity $@ --activity-from $(POWER_WORKLOAD_FROM_PS) -timeout $(POWER_WORKLOAD_TO_PS) \
+	  > $(@D)/sim.log 2>&1; \
+	  grep -q '^timeout $(POWER_WORKLOAD_TO_PS)$$' $(@D)/status.txt && ! grep -q 'BENCH FAIL' $(@D)/sim.log && [ -s $@ ] \
+	  || { grep -v warning $(@D)/sim.log | tail -5; cat $(@D)/status.txt; rm -f $@; exit 1; }
+
+$(POWER_DIR)/%/pins.saif: $(POWER_DIR)/%/activity.saif scripts/saif_pins.py
+	python3 scripts/saif_pins.py $(POWER_NETLIST) $< --scope okara_eq_tb.dut --output $@.new
+	mv $@.new $@
+
+$(POWER_DIR)/%/power.rpt: $(POWER_DIR)/%/pins.saif $(POWER_DB) flow/power_ratio.tcl $(SDC_FILE) $(SRAM_LIBS)
+	RUN=$* TYPICAL_LIBS='$(TYPICAL_LIB) $(SRAM_LIBS)' ODB_FILE=$(POWER_DB) SPEF_FILE=$(@D)/final.spef \
+	  SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd EXTRACTION_RULES=$(call RCX_RULES,nom) \
+	  ACTIVITY_FILE=$< ACTIVITY_SCOPE=okara_eq_tb/dut \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/power_ratio.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
+
+.PRECIOUS: $(POWER_DIR)/%/pins.saif
+
+.PHONY: power-ratio
+power-ratio: $(POWER_DIR)/idle/power.rpt $(POWER_DIR)/workload/power.rpt
+	python3 scripts/check_power_ratio.py $^
 
 .DEFAULT_GOAL := $(CHECKS_MK_GOAL)
