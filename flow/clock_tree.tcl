@@ -1,3 +1,48 @@
+# tree cells inside the trellis and merge regions
+# Cells of the tree join no region's group, so the legalizer after the builder moves those that serve registers inside a
+# region out of it, leaf buffers up to 400 um from their registers. Each tree cell whose loads centre in a region goes
+# back to that centre and joins the region's group, so that later legalizing keeps it there.
+set block [ord::get_db_block]
+set region_boxes {}
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set returned 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+  set output [lindex [lmap iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {set iterm} else continue
+  }] 0]
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  if {$loads == 0} continue
+  set x [expr {$sum_x / $loads}]
+  set y [expr {$sum_y / $loads}]
+  foreach region_box $region_boxes {
+    lassign $region_box group x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $group addInst $inst
+      incr returned
+      break
+    }
+  }
+}
+puts "clock tree: $returned cells returned to the region of their loads"
+
 # constraints against the built tree
 # Port delays count from the registers' mean clock arrival, which the constraints find once the tree stands.
 set ::clock_tree_built 1
