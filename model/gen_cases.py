@@ -284,12 +284,14 @@ def saturate():
                               (1500, -1500), (-900, 900), (600, 600)])
     extreme["note"] = " full-scale channel taps and antenna 1 taps"
 
-    # every a(k) of the start state, with a(k-1) at 0 in the backward engine, in two bursts running so that the
-    # start state goes into either metric bank
+    # every start state of both engines, each in two bursts running so that it goes into either metric bank
     starts = []
-    for number in range(16):
-        starts.append(make_burst(rng, True, start=(number // 2, number % 8, number // 2, 0)))
-        starts[-1]["note"] = f" start states forward ({number // 2}, {number % 8}), backward ({number // 2}, 0)"
+    for number in range(128):
+        forward = number // 2
+        backward = 63 - number // 2
+        start = (forward // 8, forward % 8, backward // 8, backward % 8)
+        starts.append(make_burst(rng, True, start=start))
+        starts[-1]["note"] = f" start states forward ({start[0]}, {start[1]}), backward ({start[2]}, {start[3]})"
     return [loud, quiet, extreme] + starts
 
 

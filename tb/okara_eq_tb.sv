@@ -2,7 +2,7 @@ module okara_eq_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int IN_DEPTH = 16384;
+  localparam int IN_DEPTH = 32768;
   localparam int OUT_DEPTH = 8192;
   localparam int CFG_DEPTH = 512;
   localparam int SEGMENT_DEPTH = 512;
@@ -22,6 +22,10 @@ module okara_eq_tb;
   localparam logic [31:0] ID_VALUE = 32'h0EA0_0001;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0F01;
   localparam logic [31:0] CONTROL_FIELDS = 32'h0000_0F71;
+
+  // the specification's limits at 16 lanes, the looser of the two lane counts
+  localparam int INTERVAL_LIMIT = 2200;
+  localparam int LATENCY_LIMIT = 2400;
 
   // the specification's minimum reset length, in ns
   localparam real RESET_LENGTH = 100.0;
@@ -922,6 +926,7 @@ module okara_eq_tb;
     if (count >= 5) interval = real'(first_cycles[count - 1] - first_cycles[2]) / real'(count - 3);
     else interval = real'(first_cycles[count - 1] - first_cycles[0]) / real'(count - 1);
     $display("FIGURE burst_interval_cycles %0d", int'(interval));
+    if (interval > real'(INTERVAL_LIMIT)) finish_fail($sformatf("burst interval of %0.1f cycles, over the limit of %0d", interval, INTERVAL_LIMIT));
   endtask
 
   task automatic run_idle();
@@ -942,6 +947,7 @@ module okara_eq_tb;
     pace_after_egress = 1;
     plain_run("paced");
     $display("FIGURE latency_cycles %0d", worst_latency);
+    if (worst_latency > LATENCY_LIMIT) finish_fail($sformatf("latency of %0d cycles, over the limit of %0d", worst_latency, LATENCY_LIMIT));
   endtask
 
   task automatic run_mixed();
