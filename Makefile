@@ -38,12 +38,14 @@ ci: model cases docs bench mutants xcheck equivalence place early floorplan-chec
 # The whole sign-off rebuilds the layout to GDS and the hand-off views, runs the sign-off command in both modes, and
 # then the project's own checks of what the command does not measure. Every part runs, and the target fails at the end
 # if any part failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed with the figures that it holds.
+SIGNOFF_ARGS ?=
 OWN_CHECKS := route-check scan-shift xcheck equivalence equivalence-layout power-ratio clock-report out-budget-b
 
 .PHONY: signoff
 signoff: gds handoff
 	status=0; \
-	$(SIGNOFF_RUN) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; \
 	done; \
