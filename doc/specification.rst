@@ -731,6 +731,29 @@ the rest of each engine and 7,600 for ingress, merge, ring node and clock
 control, about 107,600 in all. It is above the plan and the first synthesis
 corrects it. ``LANES`` may be lowered to 16 if the design does not fit.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline is frozen with the RTL at ``LANES`` = 16. The floorplan step
+counts 1.151 mm2 of standard cells with every flop at its scan size and
+3.230 mm2 of macros, and taps take 1.64% of the rows, so the core for 55% is
+(1.151 + 3.230 x 0.9836) / (0.55 - 0.0164) = 8.111 mm2. A 1.4:1 die with a
+core four rows inside it gives the outline below. A later netlist must keep it,
+and the floorplan check fails on any other size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Frozen value
+   * - die
+     - 3,396.12 um by 2,425.80 um, 8,238,308 um2
+   * - core
+     - 3,373.64 um by 2,401.76 um, 8,102,674 um2
+   * - utilization at the start of placement
+     - 55.1% of the core (cells, taps and macros)
+
 Power grid
 ----------
 

@@ -11,6 +11,9 @@ UTILIZATION = 55.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.005
+# outline frozen with the RTL: die and core width and height in um
+FROZEN_DIE = (3396.12, 2425.80)
+FROZEN_CORE = (3373.64, 2401.76)
 CHANNEL = 60.0
 EDGE_REACH = 2 * CHANNEL
 ROUTING_GRID = 6.9
@@ -190,6 +193,12 @@ def check_floorplan(design, masters, settings, report):
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     report(abs(aspect / ASPECT - 1.0) <= ASPECT_TOLERANCE,
            f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um is {aspect:.4f}:1, target {ASPECT}:1")
+
+    die_size = (die[2] - die[0], die[3] - die[1])
+    core_size = (core[2] - core[0], core[3] - core[1])
+    report(all(abs(size - frozen) < 0.005 for size, frozen in zip(die_size + core_size, FROZEN_DIE + FROZEN_CORE)),
+           f"die {die_size[0]:.2f} x {die_size[1]:.2f} um and core {core_size[0]:.2f} x {core_size[1]:.2f} um, "
+           f"frozen at {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} and {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f}")
 
     # starting utilization: cells of the scan netlist, taps and macros, without the placer's timing repair
     unknown = sorted({master for master, _ in design["components"].values() if master not in masters})
