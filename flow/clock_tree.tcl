@@ -50,6 +50,33 @@ read_sdc $::env(CLOCK_TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# weak drivers of long tree branches
+# Returning tree cells to their regions lengthens some branches between a cell outside a region and one inside it,
+# up to 0.9 ns of slew at the slow corner. Each tree cell whose loads see more than 0.25 ns is given the largest cell
+# of its kind, in two passes, since a larger cell loads the branch above it.
+set tree_sizes {inv sky130_fd_sc_hd__inv_16 clkinv sky130_fd_sc_hd__clkinv_16 clkbuf sky130_fd_sc_hd__clkbuf_16 \
+  buf sky130_fd_sc_hd__buf_16 bufinv sky130_fd_sc_hd__bufinv_16}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set resized 0
+  foreach cell [get_cells clkbuf_*] {
+    set master [get_property [get_lib_cells -of $cell] name]
+    if {![regexp {^sky130_fd_sc_hd__(inv|clkinv|clkbuf|buf|bufinv)_[0-9]+$} $master -> kind]} continue
+    set largest [dict get $tree_sizes $kind]
+    if {$master eq $largest} continue
+    set output [get_pins -of $cell -filter "direction == output"]
+    set worst 0.0
+    foreach load [get_pins -quiet -of [get_nets -of $output] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    if {$worst > 0.25} {
+      replace_cell $cell $largest
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock tree cells resized in pass $pass: $resized"
+}
+
 puts "clock tree, before repair"
 report_clock_skew
 report_worst_slack -max

@@ -61,9 +61,10 @@ export CLOCK_TREE_SDC_FILE = $(SDC_FILE)
 # later, shorter period.
 export LATE_SETUP_MARGIN = 0.4
 export LATE_HOLD_MARGIN = 0.15
-# Slew and load are repaired with 20% in hand, because the extraction of the sign-off corners gives more capacitance
-# than the flow's estimate.
-export LATE_SLEW_MARGIN = 20
+# Slew and load are repaired with 30% in hand, because the extraction of the sign-off corners gives more capacitance
+# than the flow's estimate. With 20%, two gates that repair had put ahead of large inverters reached 0.82 ns of slew at
+# the slow corner after routing, against the 0.75 ns limit.
+export LATE_SLEW_MARGIN = 30
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
