@@ -3,6 +3,8 @@ FLOW_MK_GOAL := $(.DEFAULT_GOAL)
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+# the flow's own make reads the kit's location from the environment
+export PDK_ROOT
 THREADS ?= 6
 FLOW_DIR ?= build/flow
 LANES ?=
