@@ -81,6 +81,33 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,864 synthesized
      - ``route_base.rst``
+   * - first whole sign-off, commit 9b66b8a
+     - sign-off
+     - +0.832
+     - 0
+     - +0.094
+     - 2 tracks
+     - 0
+     - 113,864
+     - ``signoff_runs.rst``
+   * - tree cells returned to their regions, commit 1524feb
+     - sign-off
+     - +0.757
+     - 0
+     - +0.005
+     - not read
+     - 0
+     - 113,864
+     - ``signoff_runs.rst``
+   * - tree drivers enlarged, 30% slew margin, commit b5a7a9b
+     - sign-off
+     - +0.407
+     - 0
+     - +0.104
+     - 10 edges
+     - 0
+     - 113,864
+     - ``signoff_runs.rst``
 
 Routed base: partial sign-off
 -----------------------------

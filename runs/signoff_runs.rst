@@ -1,5 +1,8 @@
-First whole sign-off run
-========================
+Whole sign-off runs
+===================
+
+First run
+---------
 
 ``signoff run signoff/okara_eq.toml -j 8`` ran in both modes at the three corners on the routed base of
 ``runs/route_base.rst`` (layout scripts of commit 1b9f587, configuration of commit 9b66b8a). It took 2,789 s on
@@ -10,7 +13,7 @@ check had no locked copy to compare with (``signoff lock`` passes in the project
     not applicable: lock, frozen, rebuilt, levels, faults
 
 Misses
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +60,7 @@ ff, -40 C       3.249        0.094      23.249       0.094
 ==============  ===========  =========  ===========  =========
 
 Clock slew
-----------
+~~~~~~~~~~
 
 The 37 pins are clocked by a few leaf buffers of the backward engine. One of them, a ``bufinv_16``, stood at
 x 3,139 um while its 21 registers lie between x 2,728 and 2,783 um, with 0.10 pF of wire. The trellis regions are
@@ -89,8 +92,80 @@ their registers. The last row is the flow's step from commit a557b12 on. Inner t
 at the typical corner, under the 0.75 ns limit, and sign-off judges the clock slew at register pins only.
 
 Not done in this run
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The lock comparison, for the reason above.
 - ``frozen``, ``rebuilt``, ``levels`` and ``faults`` have nothing to judge: the design is one level with no frozen
   database, no committed views and no planted faults.
+
+Second run
+----------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a clean clone at commit 1524feb, with the tree cells returned
+to their regions, took 54 minutes, the sign-off command 2,953 s of it. The lock check compared the project with its
+locked copy and passed. Verdict::
+
+    SIGNOFF FAIL okara_eq (not signed off): 27 passed; failed: electrical; open: goals;
+    not applicable: frozen, rebuilt, levels, faults, record
+    fail slew/func/ss_100C_1v60: 2 pins over; worst clkbuf_9_14_0__0587_/A 0.9018 ns (at most 0.75),
+        clkbuf_8_9_0__0587_/X 0.8996 ns (at most 0.75)
+
+The clock check passed: no register clock pin is over 150 ps at the typical corner. Returning the tree cells to their
+regions had lengthened one branch of the backward engine's tree, between a cell outside the trellis region and one
+inside it, to 0.90 ns of slew at the slow corner. Every project check after the command passed: route check, scan
+shift, four-state check, both equivalence proofs, power ratio (1.674 mW idle against 184.939 mW, 0.91%) and the
+``out_*`` check at 9.615 ns (0.613 ns).
+
+The clock tree step now gives each tree cell whose loads see more than 0.25 ns at the slow corner, by the placement
+estimate, the largest cell of its kind, in two passes (188 and 38 cells). Routed with it, two data pins that the
+repair after the tree had put behind large inverters reached 0.82 and 0.78 ns at the slow corner with the kit's
+maximum extraction rules, where the repair's estimate with its 20% slew margin had passed them. The repair after
+the tree and at global route now keeps 30% in hand. Both changes were judged on the routed design with the slow
+corner's slew read from an own session (``THREADS=4``):
+
+=============================================  ==========================  ==========================  ==========  ========
+Layout                                         Pins over 0.75 ns, ss       Register clock pins over    Setup, ss   Hold, ff
+                                                                           150 ps, tt                  (ns)        (ns)
+=============================================  ==========================  ==========================  ==========  ========
+tree cells returned to regions (second run)    2 (tree, 0.87 ns)           0                           0.593       0.087
+and the largest cells on slow branches         2 (data, 0.82 ns)           0                           0.727       0.105
+and 30% slew margin in the repair              0                           0                           0.126       0.109
+=============================================  ==========================  ==========================  ==========  ========
+
+The larger margin costs 0.6 ns of setup slack on the trellis paths (``u_engine_fwd.u_trellis.s2_magnitude_q``),
+because the repair buffers more nets on them. It is taken for now, since the design then meets every limit, and it
+leaves revision B's margin short (below).
+
+Third run
+---------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a clean clone at commit b5a7a9b took 54 minutes, the sign-off
+command 2,987 s of it. It wrote ``runs/signoff.csv``, which is committed. Verdict::
+
+    SIGNOFF FAIL okara_eq (not signed off): 27 passed; failed: electrical; open: goals;
+    not applicable: frozen, rebuilt, levels, faults, record
+    fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew52191/A 0.7518 ns (at most 0.75),
+        u_engine_fwd.u_trellis.table_negated[71]$_DFF_P_/SCE 0.7515 ns (at most 0.75)
+
+The clock tree's pins are now under both limits (register clock pins at most 99.3 ps at the typical corner). The two
+pins over lie on one net of the ``scan_en`` tree, driven by a ``buf_12`` that the repair after the clock tree added
+(``load_slew52190``), and are 1.8 ps over. The flow's estimate with its 30% margin, and an own extraction with the
+kit's maximum rules, put them under the limit, so the sign-off's extraction reads this net a little higher. The miss
+is listed in ``signoff/pending``, and its fix (a larger margin for the ``scan_en`` nets alone, or a buffer on that
+branch) is the next work. Every project check after the command passed.
+
+==========================  ===================  ===================  ===================
+Figure                      First run            Second run           Third run
+==========================  ===================  ===================  ===================
+setup, func ss (ns)         0.832                0.757                0.407
+hold, worst (ns)            0.094                0.005                0.104
+clock pins over 150 ps      37                   0                    0
+pins over 0.75 ns           0                    2                    2
+power, workload (mW)        307.6                301.3                302.9
+idle power ratio            0.87% (own run)      0.91%                0.91%
+``out_*`` at 9.615 ns       0.811 (own run)      0.613                0.854
+wire length (um)            7,734,601            7,639,972            8,314,775
+==========================  ===================  ===================  ===================
+
+Global routing of the third run ends with an overflow on 10 gcell edges (at most 2 tracks), and detailed routing
+clears it with no violation.
