@@ -72,6 +72,12 @@ export POST_GLOBAL_ROUTE_TCL = flow/antennas.tcl
 # antennas are repaired in the hook above, with a margin on the ratio
 export SKIP_ANTENNA_REPAIR = 1
 
+# slew repair on the routed database
+# Nets over the slow corner's slew limit less this margin, after extraction, get a buffer halfway to their loads.
+export ECO_SLEW_MARGIN = 10
+export ECO_BUFFER = sky130_fd_sc_hd__buf_8
+export ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
 # finishing
 # the flow's own drop report, on the grid's net names
 export PWR_NETS_VOLTAGES = VPWR 1.8

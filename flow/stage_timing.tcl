@@ -32,5 +32,14 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 
+# slew with the test controls free
+# Each mode holds scan_en and test_mode constant, which leaves their nets without slew in the reports above, while
+# sign-off limits their slew all the same.
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "worst slew slack with test controls free [format %.4f [sta::max_slew_check_slack]] limit\
+  [format %.4f [sta::max_slew_check_limit]]"
+report_check_types -max_slew -violators -format end
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # egress port registers
 report_checks -to [get_ports {out_valid out_last out_data[*]}] -path_delay max -format full_clock_expanded -digits 3

@@ -74,7 +74,7 @@ if markers and "router_violations" not in pending:
 
 # slack at each corner
 slacks = {}
-for corner, body in re.findall(r"^route timing, func mode, (\w+) corner$(.*?)(?=^route timing|\Z)", timing,
+for corner, body in re.findall(r"^\w+ timing, func mode, (\w+) corner$(.*?)(?=^\w+ timing, func mode|\Z)", timing,
                                 re.MULTILINE | re.DOTALL):
     for kind in ("max", "min"):
         match = re.search(rf"^worst slack {kind} (-?\d+\.\d+)$", body, re.MULTILINE)
@@ -86,6 +86,23 @@ for corner in ("slow", "fast"):
     if (corner, "max") not in slacks:
         print(f"route check: no {corner} corner in {args.timing}")
         sys.exit(2)
+# slew at the slow corner with the test controls free
+# The own extraction reads a few percent either side of sign-off's on single nets, so 5% of the limit is kept in hand.
+slews = {}
+for corner, body in re.findall(r"^\w+ timing, func mode, (\w+) corner$(.*?)(?=^\w+ timing, func mode|\Z)", timing,
+                                re.MULTILINE | re.DOTALL):
+    match = re.search(r"^worst slew slack with test controls free (-?\d+\.\d+) limit (\d+\.\d+)$", body,
+                      re.MULTILINE)
+    if not match:
+        print(f"route check: no 'worst slew slack with test controls free' line for the {corner} corner in "
+              f"{args.timing}")
+        sys.exit(2)
+    slews[corner] = (float(match.group(1)), float(match.group(2)))
+slew_slack, slew_limit = slews["slow"]
+if slew_slack < 0.05 * slew_limit and "routed_slew" not in pending:
+    faults.append(f"worst slew {slew_limit - slew_slack:.3f} ns at the slow corner, above 95% of the "
+                  f"{slew_limit:.3f} ns limit")
+
 for (corner, kind), slack in sorted(slacks.items()):
     key = "routed_setup_slack" if kind == "max" else "routed_hold_slack"
     if slack < 0.0 and key not in pending:
@@ -95,6 +112,8 @@ print(f"macros {macros}, routed nets {routed}, unrouted {unrouted}, router viola
       f"unconnected supply pins {supplies}")
 print("worst slack: " + ", ".join(f"{corner} {kind} {slack:.3f} ns" for (corner, kind), slack in
                                             sorted(slacks.items())))
+print(f"worst slew at the slow corner, test controls free: {slew_limit - slew_slack:.3f} ns "
+      f"(limit {slew_limit:.3f} ns)")
 for fault in faults:
     print(f"route check: {fault}")
 if faults:

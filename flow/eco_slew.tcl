@@ -1,0 +1,139 @@
+# slew repair on the routed database
+# The global route's estimate reads the resistance of long nets low, because the detailed routes of some of them run
+# largely on met1 and met2 (one scan_en branch of 1.4 mm: 688 ohm estimated, 2,030 extracted). A few such nets came
+# out at the slew limit of the slow corner. After extraction, each net over the limit less ECO_SLEW_MARGIN percent gets
+# a buffer halfway between its driver and its loads, and only the changed nets are routed again.
+
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ODB_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.0
+
+# test controls free
+# Each mode holds scan_en and test_mode constant, which leaves their nets without slew, while sign-off limits it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+proc extract_slow {} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $::env(SPEF_FILE)
+  read_spef $::env(SPEF_FILE)
+}
+
+# nets with a load over the given slew, each with its worst load slew
+proc slow_nets {threshold} {
+  set nets [dict create]
+  foreach pin [concat [get_pins -hierarchical * -filter "direction == input"] [all_outputs]] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $threshold} continue
+    set name [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+      dict set nets $name $slew
+    }
+  }
+  return $nets
+}
+
+extract_slow
+set limit [sta::max_slew_check_limit]
+set threshold [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set nets [slow_nets $threshold]
+puts "eco: [dict size $nets] nets over [format %.3f $threshold] ns, worst slew\
+  [format %.4f [expr {$limit - [sta::max_slew_check_slack]}]] ns"
+
+if {[dict size $nets]} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  remove_fillers
+  set fixed_insts [lmap inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {set inst} else continue
+  }]
+
+  # one buffer a net, halfway from the driver to the centre of the loads
+  set touched {}
+  dict for {name slew} $nets {
+    set net [$block findNet $name]
+    set loads {}
+    set driver ""
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [sta::find_pin [$bterm getName]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      } else {
+        set driver [list $x $y]
+      }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([lindex $driver 0] + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {([lindex $driver 1] + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+    # port nets are held so that the port buffers stay, and are held again after the edit
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_slew -net_name eco_slew]
+    if {$held} {
+      foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
+    puts "eco: $name, [format %.4f $slew] ns at [llength $loads] loads, buffer [get_full_name $buffer] at\
+      [format {%.1f %.1f} $x $y]"
+    lappend touched $net
+  }
+
+  # only the new buffers move, each within the region where it stands
+  source [file join [file dirname [info script]] region_members.tcl]
+  foreach inst $fixed_insts {
+    $inst setPlacementStatus LOCKED
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $fixed_insts {
+    $inst setPlacementStatus PLACED
+  }
+
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(DRC_FILE) -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  filler_placement $::env(ECO_FILL_CELLS)
+  global_connect
+
+  extract_slow
+  puts "eco: after the repair, worst slew [format %.4f [expr {$limit - [sta::max_slew_check_slack]}]] ns,\
+    [dict size [slow_nets $threshold]] nets over [format %.3f $threshold] ns"
+} else {
+  file copy -force $::env(ROUTE_DRC_FILE) $::env(DRC_FILE)
+}
+
+write_db $::env(OUT_ODB)
