@@ -6,8 +6,8 @@ POPPY ?= poppy
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(sort $(wildcard tb/models/*.v))
 
-# netlist of a layout database, the routed one unless LAYOUT_DB names another
-LAYOUT_DB ?= $(ROUTE_DIR)/route.odb
+# netlist of a layout database, the routed one after its slew repair unless LAYOUT_DB names another
+LAYOUT_DB ?= $(ECO_DIR)/eco.odb
 LAYOUT_NETLIST_DIR ?= $(CHECKS_DIR)/layout
 
 $(LAYOUT_NETLIST_DIR)/okara_eq.v: $(LAYOUT_DB) tools/write_netlist.tcl

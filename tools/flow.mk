@@ -235,7 +235,7 @@ grt: $(GRT_DIR)/grt.def $(GRT_DIR)/timing.rpt
 
 # detailed route and filler cells
 $(ROUTE_DIR)/inputs.sha: FORCE $(GRT_DIR)/inputs.sha
-	$(call settings_before,finishing)
+	$(call settings_before,slew repair on the routed database)
 	$(call content_stamp,$(TOOL_VERSIONS),$(GRT_DIR)/inputs.sha $(@D)/settings.mk)
 
 $(ROUTE_DIR)/route.def: $(ROUTE_DIR)/inputs.sha $(GRT_DIR)/grt.def
@@ -254,27 +254,55 @@ $(ROUTE_DIR)/timing.rpt: $(ROUTE_DIR)/route.def flow/stage_timing.tcl
 .PHONY: route
 route: $(ROUTE_DIR)/route.def $(ROUTE_DIR)/timing.rpt
 
+# slew repair on the routed database, with the flow's margin and buffer
+ECO_DIR := $(FLOW_DIR)/eco$(if $(LANES),_$(BUILD_NAME))
+ECO_SETTINGS = $(shell sed -n "s/^export \(ECO_[A-Z_]*\) = \(.*\)/\1='\2'/p" flow/config.mk)
+
+$(ECO_DIR)/inputs.sha: FORCE $(ROUTE_DIR)/inputs.sha
+	$(call settings_before,finishing)
+	$(call content_stamp,$(TOOL_VERSIONS),$(ROUTE_DIR)/inputs.sha $(@D)/settings.mk flow/eco_slew.tcl \
+	  flow/region_members.tcl $(SDC_FILE))
+
+$(ECO_DIR)/eco.def: $(ECO_DIR)/inputs.sha $(ROUTE_DIR)/route.def
+	$(ECO_SETTINGS) ODB_FILE=$(ROUTE_DIR)/route.odb OUT_ODB=$(@D)/eco.odb SDC_FILE=$(SDC_FILE) \
+	  SLOW_LIBS='$(SLOW_LIB) $(SRAM_LIBS)' EXTRACTION_RULES=$(call RCX_RULES,max) SPEF_FILE=$(@D)/eco_slow.spef \
+	  ROUTE_DRC_FILE=$(ROUTE_DIR)/drc.rpt DRC_FILE=$(@D)/drc.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco_slew.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -40 $(@D)/eco.log; exit 1; }
+	grep '^eco:' $(@D)/eco.log
+	cp $(ROUTE_DIR)/route.sdc $(@D)/eco.sdc
+	$(call ODB_TO_DEF,$(@D)/eco.odb,$@) > $(@D)/def.log 2>&1
+
+$(ECO_DIR)/timing.rpt: $(ECO_DIR)/eco.def flow/stage_timing.tcl
+	$(call STAGE_TIMING,eco,$(@D)/eco.odb,extraction) > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: eco
+eco: $(ECO_DIR)/eco.def $(ECO_DIR)/timing.rpt
+
 # the database comes with the DEF, for the rules that read it
 $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/placed.def ;
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.def ;
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.def ;
 $(FINAL_DIR)/final.odb: $(FINAL_DIR)/final.def ;
 
-# constraints, placement, supplies and wiring of the routed database, with the router's markers and the stage timing
-$(ROUTE_DIR)/checks.log: $(ROUTE_DIR)/route.def flow/route_checks.tcl $(SDC_FILE)
-	ODB_FILE=$(@D)/route.odb SDC_FILE=$(SDC_FILE) SLOW_LIBS='$(SLOW_LIB) $(SRAM_LIBS)' \
+# constraints, placement, supplies and wiring of the routed database that goes to finishing, with the router's
+# markers and the stage timing
+$(ECO_DIR)/checks.log: $(ECO_DIR)/eco.def flow/route_checks.tcl $(SDC_FILE)
+	ODB_FILE=$(@D)/eco.odb SDC_FILE=$(SDC_FILE) SLOW_LIBS='$(SLOW_LIB) $(SRAM_LIBS)' \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/route_checks.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
 	mv $@.new $@
 
 .PHONY: route-check
-route-check: $(ROUTE_DIR)/checks.log $(ROUTE_DIR)/timing.rpt
-	python3 scripts/check_route.py $(ROUTE_DIR)/checks.log $(ROUTE_DIR)/timing.rpt $(ROUTE_DIR)/drc.rpt signoff/pending
+route-check: $(ECO_DIR)/checks.log $(ECO_DIR)/timing.rpt
+	python3 scripts/check_route.py $(ECO_DIR)/checks.log $(ECO_DIR)/timing.rpt $(ECO_DIR)/drc.rpt signoff/pending
 
 # final database, netlist and DEF for sign-off
-$(FINAL_DIR)/inputs.sha: FORCE $(ROUTE_DIR)/inputs.sha
-	$(call content_stamp,$(TOOL_VERSIONS),$(ROUTE_DIR)/inputs.sha flow/config.mk)
+$(FINAL_DIR)/inputs.sha: FORCE $(ECO_DIR)/inputs.sha
+	$(call content_stamp,$(TOOL_VERSIONS),$(ECO_DIR)/inputs.sha flow/config.mk)
 
-$(FINAL_DIR)/final.def: $(FINAL_DIR)/inputs.sha $(ROUTE_DIR)/route.def
-	$(call SEED_STAGE,$(ROUTE_DIR)/route,5_route)
+$(FINAL_DIR)/final.def: $(FINAL_DIR)/inputs.sha $(ECO_DIR)/eco.def
+	$(call SEED_STAGE,$(ECO_DIR)/eco,5_route)
 	$(ORFS_LATE_MAKE) do-finish > $(@D)/final.log 2>&1 || { tail -40 $(@D)/final.log; exit 1; }
 	cp $(LATE_RESULTS)/6_final.odb $(@D)/final.odb
 	cp $(LATE_RESULTS)/6_final.sdc $(@D)/final.sdc
