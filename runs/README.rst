@@ -104,10 +104,19 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - +0.407
      - 0
      - +0.104
-     - 10 edges
+     - 10 edges (30 after repair)
      - 0
      - 113,864
      - ``signoff_runs.rst``
+   * - slew repair of the routed database, commit 30bf8a4
+     - sign-off
+     - +0.408
+     - 0
+     - +0.104
+     - 10 edges (30 after repair)
+     - 0
+     - 113,864
+     - ``signoff_runs.rst``, ``route_slew_repair.rst``
 
 Routed base: partial sign-off
 -----------------------------

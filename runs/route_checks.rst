@@ -7,9 +7,11 @@ CI now takes the layout through detailed routing and holds the routed database t
 (both corners, the kit's extraction rules). The check fails on any warning while the constraints are read (a
 constraint that matches nothing, for example), on any finding of the timer's set-up check (unconstrained endpoints,
 unclocked registers, loops), on an illegal placement or macro, on a supply pin that is on no supply net, on a signal net
-without wires, on a router marker and on negative setup or hold slack, unless ``signoff/pending`` lists
-``router_violations``, ``routed_setup_slack`` or ``routed_hold_slack``. A missing section or an unreadable line stops
-it with exit 2.
+without wires, on a router marker, on negative setup or hold slack, and on a slew above 95% of the limit at the slow
+corner with ``scan_en`` and ``test_mode`` free, unless ``signoff/pending`` lists ``router_violations``,
+``routed_setup_slack``, ``routed_hold_slack`` or ``routed_slew``. The 5% covers the difference between the flow's
+extraction and the sign-off's on single nets. A missing section or an unreadable line stops it with exit 2. Since the
+slew repair (``runs/route_slew_repair.rst``) the check reads the database that goes to finishing, after that repair.
 
 First run
 ---------
@@ -39,6 +41,15 @@ path to a port that does not exist and an input delay against a clock that does 
     route check: timing set-up: Warning: There is 1 unconstrained endpoint.
     route check: 1 router violations
     route check: setup WNS -0.120 ns at the slow corner
+
+The slew criterion was seen to fail on the routed database of the third whole sign-off run, whose electrical check
+failed on one ``scan_en`` branch. Its stage timing, made with the current ``flow/stage_timing.tcl``, gave::
+
+    worst slew at the slow corner, test controls free: 0.754 ns (limit 0.750 ns)
+    route check: worst slew 0.754 ns at the slow corner, above 95% of the 0.750 ns limit
+
+and the checker exited 1. With the slew lines taken out of that report it exited 2 with ``no 'worst slew slack with
+test controls free' line for the slow corner``.
 
 Not checked here
 ----------------

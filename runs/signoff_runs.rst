@@ -149,23 +149,77 @@ command 2,987 s of it. It wrote ``runs/signoff.csv``, which is committed. Verdic
 
 The clock tree's pins are now under both limits (register clock pins at most 99.3 ps at the typical corner). The two
 pins over lie on one net of the ``scan_en`` tree, driven by a ``buf_12`` that the repair after the clock tree added
-(``load_slew52190``), and are 1.8 ps over. The flow's estimate with its 30% margin, and an own extraction with the
-kit's maximum rules, put them under the limit, so the sign-off's extraction reads this net a little higher. The miss
-is listed in ``signoff/pending``, and its fix (a larger margin for the ``scan_en`` nets alone, or a buffer on that
-branch) is the next work. Every project check after the command passed.
+(``load_slew52190``), and are 1.8 ps over. The flow's estimate with its 30% margin put them under the limit. An own
+session with the kit's maximum rules seemed to agree, but it held ``scan_en`` at 0 and so timed no slew on that net at
+all (``route_slew_repair.rst``). The miss was listed in ``signoff/pending``. Every project check after the command
+passed.
 
-==========================  ===================  ===================  ===================
-Figure                      First run            Second run           Third run
-==========================  ===================  ===================  ===================
-setup, func ss (ns)         0.832                0.757                0.407
-hold, worst (ns)            0.094                0.005                0.104
-clock pins over 150 ps      37                   0                    0
-pins over 0.75 ns           0                    2                    2
-power, workload (mW)        307.6                301.3                302.9
-idle power ratio            0.87% (own run)      0.91%                0.91%
-``out_*`` at 9.615 ns       0.811 (own run)      0.613                0.854
-wire length (um)            7,734,601            7,639,972            8,314,775
-==========================  ===================  ===================  ===================
+Global routing of the third run leaves 10 gcell edges over their adjusted capacity after the full route (at most 2
+tracks each), and 30 edges by 31 tracks after its last incremental update for the timing repair. Detailed routing
+clears them with no violation.
 
-Global routing of the third run ends with an overflow on 10 gcell edges (at most 2 tracks), and detailed routing
-clears it with no violation.
+Fourth run
+----------
+
+The routed database now goes through the slew repair of ``route_slew_repair.rst`` before finishing. It buffered the
+same 11 nets as on the third run's layout, from a worst slew of 0.754 ns to 0.673 ns by the flow's extraction, and the
+layout is otherwise the third run's. ``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a clean clone at commit
+30bf8a4 took 58 minutes, the sign-off command about 2,900 s of it. ``runs/signoff.csv`` was written and is committed.
+Verdict::
+
+    SIGNOFF OPEN okara_eq (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults,
+    record
+
+Every check that judges the layout passes. Only the two goals stay open, as listed in ``signoff/pending``, because
+the locked goals are the 32-lane figures. Excerpts of the report::
+
+    PASS  electrical   19 of 19 items passed
+    slew/func/ss_100C_1v60      0 pins over
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    slew/func/tt_025C_1v80      99.301 ps (at most 150), 0 of 20690 pins over
+    port_skew/func/ss_100C_1v60/core_clk  0.29667 ns (at most 0.5), 0 of 178 port registers over
+    PASS  routing      0 of 145360 signal nets open, 0 violations, 0 shorts
+    PASS  drc          ran 236 KLayout rules, 0 markers
+    PASS  lvs          compared 640812 instances, 145499 nets and 145 ports; 0 opens, 0 shorts
+    PASS  ir           VGND 0.079778 % (at most 3), 1.44 mV
+    PASS  power        302.9 mW on the run test=workload, mode func, corner tt_025C_1v80
+    PASS  coverage     lines 99.373 % (1109 of 1116), branches 99.14 % (461 of 465)
+    PASS  rtl          1042 of 62880 compare points rest on 20000 random cycles
+    OPEN  goals        bench_burst_interval_cycles 2161 (at most 1200), bench_latency_cycles 2247 (at most 1400)
+
+Setup and hold slack in ns, worst over all paths. Every slack is positive, so the total negative slack is 0 in every
+mode and corner.
+
+==============  ===========  =========  ===========  ==========
+Corner          func setup   func hold  shift setup  shift hold
+==============  ===========  =========  ===========  ==========
+ss, 100 C       0.408        0.496      20.864       0.325
+tt, 25 C        2.868        0.232      22.665       0.191
+ff, -40 C       3.398        0.120      23.381       0.104
+==============  ===========  =========  ===========  ==========
+
+Every project check after the command passed: the route check (worst slew 0.673 ns with the test inputs free, setup
++0.126 ns and hold +0.109 ns by the flow's extraction), the scan shift of the routed netlist (8 chains, 2,650 shift
+cycles), the four-state check, both equivalence proofs, the power ratio (1.707 mW idle against 186.604 mW, 0.91%),
+the clock report and the ``out_*`` check at 9.615 ns (setup 0.855 ns, hold 0.550 ns).
+
+==========================  ===================  ===================  ===================  ===================
+Figure                      First run            Second run           Third run            Fourth run
+==========================  ===================  ===================  ===================  ===================
+setup, func ss (ns)         0.832                0.757                0.407                0.408
+hold, worst (ns)            0.094                0.005                0.104                0.104
+clock pins over 150 ps      37                   0                    0                    0
+pins over 0.75 ns           0                    2                    2                    0
+power, workload (mW)        307.6                301.3                302.9                302.9
+idle power ratio            0.87% (own run)      0.91%                0.91%                0.91%
+``out_*`` at 9.615 ns       0.811 (own run)      0.613                0.854                0.855
+wire length (um)            7,734,601            7,639,972            8,314,775            8,314,904
+==========================  ===================  ===================  ===================  ===================
+
+Not done in this run
+~~~~~~~~~~~~~~~~~~~~
+
+- The two goals, for the reason above.
+- ``frozen``, ``rebuilt``, ``levels`` and ``faults`` have nothing to judge, as in the first run.
+- The DRC deck does not check density, by the sign-off's own note.
