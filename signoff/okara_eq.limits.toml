@@ -95,12 +95,20 @@ output_pct = [0.0, 40.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10.0
 
-# throughput and latency at 32 branch-metric lanes, from the testbench's sustained run
+# throughput and latency at 16 branch-metric lanes, the setting nearest the planned size, from the testbench's
+# sustained and paced runs
 
 [[goal]]
 figure = "bench_burst_interval_cycles"
-max = 1200
+max = 2200
 
 [[goal]]
 figure = "bench_latency_cycles"
-max = 1400
+max = 2400
+
+# outline frozen with the RTL: 3,396.12 um by 2,425.80 um, 1.4:1 at 55% utilization at the start of placement
+
+[[goal]]
+figure = "die_area_um2"
+min = 8238200
+max = 8238400
