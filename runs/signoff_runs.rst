@@ -223,3 +223,32 @@ Not done in this run
 - The two goals, for the reason above.
 - ``frozen``, ``rebuilt``, ``levels`` and ``faults`` have nothing to judge, as in the first run.
 - The DRC deck does not check density, by the sign-off's own note.
+
+Fifth run
+---------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` ran in the project's folder on a build made from an empty build
+folder at commit 0c132ab, which holds the corrected limits: the 16-lane goals for burst interval (at most 2,200
+cycles) and latency (at most 2,400 cycles), and the frozen outline as a goal on die area. The layout is the fourth
+run's, rebuilt by ``make``, and every figure came out equal to it, so ``runs/signoff.csv`` did not change. The run
+took 43 minutes on 8 threads. Verdict::
+
+    SIGNOFF PASS okara_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Excerpts of the report::
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  routing      6 of 6 items passed
+    figures: setup_slack_ns=0.40817 hold_slack_ns=0.104073 power_mw=302.89 ir_drop_pct=0.0798
+             clock_skew_ns=0.972 port_skew_ns=0.297 clock_slew_ps=99.3 utilisation_pct=57.6
+
+Every project check after the command passed, with the fourth run's figures: the route check (setup +0.126 ns and
+hold +0.109 ns by the flow's extraction, worst slew 0.673 ns), the scan shift (8 chains, 2,650 shift cycles), the
+four-state check, both equivalence proofs, the power ratio (0.91%), the clock report and the ``out_*`` check at
+9.615 ns. This run signs off revision A. The ``placed_setup_slack`` row stays in ``signoff/pending``, since it is the
+project's own check of the placed database and the sign-off command does not judge it.
