@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: tools/eqcheck.sh FOLDER NETLIST STAGES [scan]
+# EQ_GOLDEN names a netlist that stands in for the RTL as the first design
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -47,6 +48,17 @@ if ! gatesyn ref --top "$top" "${lib_args[@]}" "${remove[@]}" -o "$work/in/ref.v
   exit 1
 fi
 
+# an earlier netlist in place of the RTL, with the reference kept for its macro boxes
+golden=in/ref.v
+if [ -n "${EQ_GOLDEN:-}" ]; then
+  golden=in/golden.v
+  if [ "$scan" = scan ]; then
+    python3 "$root/scripts/remove_ports.py" "$(readlink -f "$EQ_GOLDEN")" "$work/$golden" --port scan_out || exit 1
+  else
+    cp "$(readlink -f "$EQ_GOLDEN")" "$work/$golden" || exit 1
+  fi
+fi
+
 # an x of the reference (an index past the end of an array, say) may take any value only where the
 # reference has one
 golden_x=free
@@ -57,7 +69,7 @@ fi
 # job
 {
   echo "input_paths:"
-  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['$golden', 'in/ref.v.boxes']"
   echo "  - ['in/netlist.v', 'in/ref.v.boxes']"
   echo "verilog_design1_top: '$top'"
   echo "verilog_design2_top: '$top'"
@@ -68,7 +80,7 @@ fi
   echo "clock: ['core_clk', 'ring_clk']"
   echo "control_rule: off"
   [ "$scan" = scan ] && echo "constants: {scan_en: 0}"
-  echo "hints: ['in/stages']"
+  [ -z "${EQ_GOLDEN:-}" ] && echo "hints: ['in/stages']"
   echo "threads: $threads"
   echo "budget_wall_s: $budget"
   echo "report_json: 'report.json'"
@@ -80,5 +92,5 @@ start=$(date +%s)
 (cd "$work" && eqcheck --config job.yaml) > "$work/eqcheck.out" 2>&1
 status=$?
 grep -h "Verdict:" "$work/eqcheck.out" | sed 's/^.*\] //' | cut -c1-400
-echo "eqcheck: exit $status after $(($(date +%s) - start)) s, golden_x $golden_x, job $work/job.yaml"
+echo "eqcheck: exit $status after $(($(date +%s) - start)) s, $golden against the netlist, golden_x $golden_x, job $work/job.yaml"
 [ $status -eq 0 ]
