@@ -6,6 +6,7 @@ SIGNOFF_RUN := signoff run signoff/okara_eq.toml -j $(THREADS)
 include tools/flow.mk
 include tools/checks.mk
 include tools/clocks.mk
+include tools/eco.mk
 
 lock:
 	signoff lock

@@ -796,3 +796,12 @@ pins, outline, grid, clock gates and clock tree topology stay as they are, the
 logic stays equivalent to the frozen netlist, and each round is proved
 equivalent and signed off. The 7.5 ns stage budget and the 0.4 ns margin of
 revision A's repair are what make the 4% reachable without new logic.
+
+The limits count the instances of revision A's final layout less its taps,
+fill cells, decap cells and antenna diodes, because those carry no logic and
+the fill is placed again in every round. Clock tree cells, clock gates and the
+13 SRAMs are counted, since each is an instance of the netlist. An instance is
+added if its name is new, resized if its cell changed, and moved if its place
+or orientation changed. The base holds 144,529 counted instances, so a round
+may add or resize at most 4,335 and move at most 7,226 (both rounded down).
+The same count stands in the revision B sign-off goals on the frozen figures.

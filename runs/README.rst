@@ -117,6 +117,24 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,864
      - ``signoff_runs.rst``, ``route_slew_repair.rst``
+   * - revision A layout at 9.615 ns, commit 0c132ab
+     - sign-off timing
+     - +0.023
+     - 0
+     - +0.104
+     - not read
+     - not read
+     - 113,864
+     - ``revb_base_timing.rst``
+   * - revision B round 1, 11 cells resized
+     - sign-off timing
+     - +0.170
+     - 0
+     - +0.104
+     - not read
+     - 0
+     - 113,864
+     - ``revb_round1.rst``
 
 Routed base: partial sign-off
 -----------------------------

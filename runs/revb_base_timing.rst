@@ -1,0 +1,56 @@
+Revision A layout timed at the revision B period
+================================================
+
+The final layout of revision A (``build/flow/final/final.def``, commit 0c132ab) was timed by the sign-off command
+against the revision B limits, with ``core_clk`` at 9.615 ns in the functional mode::
+
+    signoff run signoff/okara_eq_b.toml -D layout=build/flow/final --only timing --out build/signoff_b_timing -j 4
+
+The run took 10 minutes and passed every timing check it ran (parasitics, electrical, corners, slack, exceptions,
+constrained, clocks, sdc)::
+
+    figures: period_ns=9.615 setup_slack_ns=0.02317 hold_slack_ns=0.10407 timed_endpoints=86189 exceptions=9 excepted_endpoints=160 max_delays_ns=9.615
+
+No endpoint fails. Setup at the slow corner lost 0.385 ns against revision A's sign-off (+0.408 ns at 10 ns), which is
+the whole change of period, and hold is unchanged because it does not depend on the period.
+
+===============================  =====================  =====================
+Sign-off item                    Worst slack (ns)       Failing endpoints
+===============================  =====================  =====================
+setup, func, ss                  +0.023                 0 (TNS 0)
+setup, func, tt                  +2.593                 0
+setup, func, ff                  +3.205                 0
+hold, func, ss                   +0.541                 0
+hold, func, tt                   +0.283                 0
+hold, func, ff                   +0.182                 0
+hold, shift, ss                  +0.325                 0
+hold, shift, ff                  +0.104                 0
+===============================  =====================  =====================
+
+Near-critical paths
+-------------------
+
+With no failing set, the paths within 0.15 ns of failing were sorted instead. They come from the ECO session, which
+reads the sign-off's SPEF of both corners into the router's timer (``build/eco_b/round1/endpoints_base.rpt``). Its
+worst slack at the slow corner, +0.022 ns, is within 1 ps of the sign-off's.
+
+============================================  =========  ===================  ============================
+Class                                         Endpoints  Worst slack (ns)     Example endpoint
+============================================  =========  ===================  ============================
+trellis stage S1 to S2 (squared magnitude)    4          +0.022               ``u_engine_fwd.u_trellis.s2_magnitude_q[62]``
+trellis stage S3 (metric difference)          4          +0.026               ``u_engine_bwd.u_trellis.sv_diff[0]``
+channel table (rotation sum)                  2          +0.143               ``u_engine_bwd.u_channel_table.rotate_sum[12]``
+SRAM read                                     0          \-                   \-
+traceback                                     0          \-                   \-
+ports                                         0          \-                   \-
+============================================  =========  ===================  ============================
+
+The list holds every endpoint of the slow corner under 0.15 ns, so no SRAM read, traceback or port path comes that
+close. At the typical corner the worst setup path is a port path (``out_ready`` to ``u_merge.u_egress.out_data_q[47]``,
++2.593 ns).
+
+Unchecked
+---------
+
+The run left out every check but timing. The SRAM paths are estimates, since the macros have a typical view only. The
+near-critical list stops at 0.15 ns, which is the margin that the first ECO round repairs to.

@@ -1,0 +1,110 @@
+Revision B, ECO round 1
+=======================
+
+Revision A's final layout already meets 9.615 ns at sign-off, with +0.023 ns of setup slack at the slow corner
+(``runs/revb_base_timing.rst``). That margin is too thin to hold once the base is frozen, because its placement and
+tree may still change a little, so the first round repairs setup to 0.15 ns at the slow corner and leaves everything
+else as it is. The round is ``eco/round1_setup.tcl``, run by ``make THREADS=4 eco-b`` on the slew-repaired routed
+database ``build/flow/eco/eco.odb`` into ``build/eco_b/round1``.
+
+Round
+-----
+
+The round reads the sign-off's SPEF of the base for the slow and fast corners (``build/signoff_b_timing/parasitics``),
+so that its timer starts where the sign-off stands. Its first figure, +0.022 ns, is within 1 ps of the sign-off's.
+Setup repair may only size cells, swap pins and add buffers. Its own cell moves, re-placement and closing steps are
+left out, because they can change the clock tree. Hold repair runs only if the setup repair takes hold at either corner
+under 0.05 ns, which it did not. Unchanged cells are locked while the changed ones are legalized, and the 28 nets on
+changed cells lose their wires and are routed again incrementally. The detailed route ended with no violation, and
+neither the global nor the detailed route found an antenna violation, so no antenna repair ran::
+
+    round: base at 9.615 ns
+    round: slow setup wns 0.022 tns 0.000 hold wns 0.420
+    round: fast setup wns 3.206 tns 0.000 hold wns 0.111
+    [INFO RSZ-0051] Resized 11 instances: 11 up, 0 up match, 0 down, 0 VT
+    round: slow setup wns 0.165 tns 0.000 hold wns 0.420
+    round: wiring removed from 28 nets
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The repair upsized 11 cells on the two trellis classes, among them four inverters that the placement repair had
+inserted (``rebuffer*``) and two gates it had rebuilt (``remap*``). Four of them moved by legalization, since their
+larger cells no longer fit where they stood.
+
+Timing
+------
+
+``make THREADS=4 eco-b-timing`` ran the sign-off command's timing and electrical checks on the round's layout
+(``build/eco_b/round1/signoff_timing``). All 8 checks passed::
+
+    figures: period_ns=9.615 setup_slack_ns=0.17016 hold_slack_ns=0.10407 timed_endpoints=86189 exceptions=9 excepted_endpoints=160 max_delays_ns=9.615
+
+Endpoints under 0.15 ns of setup slack at the slow corner, by class. The base counts come from the round's timer on
+the sign-off's SPEF, and the round's from the sign-off run, whose worst path is
+``u_engine_fwd.u_trellis.s2_magnitude_i[108]`` at +0.170 ns.
+
+============================================  ============  ============
+Class                                         Base          Round 1
+============================================  ============  ============
+trellis stage S1 to S2 (squared magnitude)    4, +0.022     0
+trellis stage S3 (metric difference)          4, +0.026     0
+channel table (rotation sum)                  2, +0.143     0
+SRAM read, traceback, ports                   0             0
+failing endpoints, any class                  0             0
+============================================  ============  ============
+
+===============================  ===============  ===============
+Sign-off item (ns)               Base             Round 1
+===============================  ===============  ===============
+setup, func, ss                  +0.023           +0.170
+setup, func, tt                  +2.593           +2.593
+setup, func, ff                  +3.205           +3.205
+hold, func, ss                   +0.541           +0.541
+hold, func, tt                   +0.283           +0.283
+hold, func, ff                   +0.182           +0.182
+hold, shift, ss                  +0.325           +0.325
+hold, shift, ff                  +0.104           +0.104
+===============================  ===============  ===============
+
+Changes
+-------
+
+``make eco-b-changes`` compares the round's DEF with revision A's final DEF and counts as the specification says
+(144,529 counted instances)::
+
+    added          0   0.000 %
+    removed        0   0.000 %
+    resized       11   0.008 %
+    moved          4   0.003 %
+    added or resized 11 of 144529 (0.008 %), limit 3.0 % = 4335: pass
+    moved 4 of 144529 (0.003 %), limit 5.0 % = 7226: pass
+
+The fill is placed again, with 5 fewer filler cells than the base, and is not counted. The script fails when a count
+is over its limit (run with ``--added-pct 0.005``, it printed FAIL for the 11 resized cells) and when a DEF has no
+components.
+
+``make eco-b-grid`` finds every supply wire and via of the base in the round (75,389 on ``VGND`` and 77,139 on
+``VPWR``) and none new. A copy of the round's DEF with one met4 stripe of ``VGND`` moved by 0.48 um made it fail with
+one wire missing and one new.
+
+``make eco-b-equivalence`` proved the round's netlist equal to the RTL in 51 s, and ``make eco-b-equivalence-base``
+equal to the base's layout netlist (written from ``build/flow/eco/eco.odb``) in 4 s, both with ``scan_en`` held at 0
+and the scan outputs taken off::
+
+    Verdict: EQUIVALENT (exit 0)
+
+With one ``nand2_1`` of the base's netlist changed to a ``nor2_1`` (``remap37919`` in the forward trellis), the
+comparison against the base failed after 37 s (``INCONCLUSIVE (exit 2)``, with a differing register named), and the
+script exited 1.
+
+Unchecked
+---------
+
+- The whole sign-off of revision B has not run, so frozen, goals, routing, antenna, DRC, LVS, power, IR drop,
+  the bench on the netlists and the equivalence checks of the sign-off are open. The frozen figures of the sign-off
+  (``cells_added``, ``cells_resized``, ``cells_moved``) are not known yet, and its goals on them are untried. If the
+  sign-off counts re-placed filler cells as added, the added-or-resized goal will fail on fill alone.
+- The project's own checks other than the ones above (scan shift, power ratio, clock report, port budget at 9.615 ns)
+  have not run on the round.
+- The router warns, as it did in revision A's global route, that switching neighbours may disturb one net ahead of
+  set or reset pins (``RSZ-9971`` on ``net49301``). Neither the sign-off nor the project checks noise.
