@@ -5,12 +5,16 @@ read_db $::env(ODB_FILE)
 set out $::env(OUT_DIR)
 set ::clock_tree_built 1
 
-# abstract, netlists and constraints
-# The constraints are written out resolved, so that they need none of the project's helper procedures.
+# abstract and netlist with supply pins
 if {$::env(VIEW) eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $out/okara_eq.lef
-  write_verilog $out/okara_eq.v
   write_verilog -include_pwr_gnd $out/okara_eq_power.v
+  exit
+}
+
+# constraints of one mode
+# They are written out resolved, so that they need none of the project's helper procedures.
+if {$::env(VIEW) eq "constraints"} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $out/okara_eq_$::env(MODE).sdc

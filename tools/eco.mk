@@ -6,6 +6,8 @@ ECO_B_CONFIG := signoff/okara_eq_b.toml
 ECO_B_BASE_TIMING ?= build/signoff_b_timing
 ECO_B_BASE_SPEF := $(ECO_B_BASE_TIMING)/parasitics/ss_100C_1v60.spef $(ECO_B_BASE_TIMING)/parasitics/ff_n40C_1v95.spef
 ECO_B_ROUND1 := $(ECO_B_DIR)/round1
+# the last round, which the hand-off of revision B reads
+ECO_B_FINAL_DIR := $(ECO_B_ROUND1)
 ECO_B_VARIANT := $(BUILD_NAME)_eco_b_round1
 ECO_B_RESULTS := $(ORFS_HOME)/results/sky130hd/okara_eq/$(ECO_B_VARIANT)
 ECO_B_SETUP_MARGIN ?= 0.15

@@ -325,27 +325,65 @@ $(RESULTS_DIR)/okara_eq.gds: $(FINAL_DIR)/final.def
 .PHONY: gds
 gds: $(RESULTS_DIR)/okara_eq.def $(RESULTS_DIR)/okara_eq.gds
 
-# hand-off views: GDS, abstract LEF, netlists, resolved constraints of each mode, and SPEF and a timing model for
-# each corner, every corner in a session of its own so that no view takes another corner's delays
-HANDOFF_DIR ?= build/handoff
+# hand-off views: GDS, abstract LEF, netlists, resolved constraints of each mode, SPEF and a timing model for each
+# corner, and for revision B the ECO scripts that made it. Every corner is written in a session of its own so that no
+# view takes another corner's delays. REVISION picks the database, netlist, GDS and core period, and every one of
+# them can be given on the command line instead.
+REVISION ?= a
 TYPICAL_LIB := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-HANDOFF_VIEW = VIEW=$(1) LIBS='$(2) $(SRAM_LIBS)' EXTRACTION_RULES=$(3) ODB_FILE=$(FINAL_DIR)/final.odb OUT_DIR=$(HANDOFF_DIR) \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(LAYPNR) -exit -no_init -threads $(THREADS) flow/handoff_views.tcl \
+
+# revision A: the base layout
+HANDOFF_ODB_a = $(FINAL_DIR)/final.odb
+HANDOFF_NETLIST_a = $(FINAL_DIR)/final.v
+HANDOFF_GDS_a = $(RESULTS_DIR)/okara_eq.gds
+HANDOFF_PERIOD_a = 10.0
+HANDOFF_ECO_SCRIPTS_a =
+
+# revision B: the last ECO round, whose folder ECO_B_FINAL_DIR is set with the rounds' targets
+HANDOFF_ODB_b = $(ECO_B_FINAL_DIR)/final.odb
+HANDOFF_NETLIST_b = $(ECO_B_FINAL_DIR)/final.v
+HANDOFF_GDS_b = $(firstword $(wildcard $(ECO_B_FINAL_DIR)/*.gds))
+HANDOFF_PERIOD_b = $(PERIOD_B)
+HANDOFF_ECO_SCRIPTS_b = $(sort $(wildcard eco/*.tcl))
+
+HANDOFF_ODB ?= $(HANDOFF_ODB_$(REVISION))
+HANDOFF_NETLIST ?= $(HANDOFF_NETLIST_$(REVISION))
+HANDOFF_GDS ?= $(HANDOFF_GDS_$(REVISION))
+HANDOFF_PERIOD ?= $(HANDOFF_PERIOD_$(REVISION))
+HANDOFF_ECO_SCRIPTS ?= $(HANDOFF_ECO_SCRIPTS_$(REVISION))
+HANDOFF_DIR ?= build/handoff/$(REVISION)
+
+HANDOFF_VIEW = VIEW=$(1) LIBS='$(2) $(SRAM_LIBS)' EXTRACTION_RULES=$(3) ODB_FILE=$(HANDOFF_ODB) OUT_DIR=$(HANDOFF_DIR) \
+	CORE_PERIOD=$(HANDOFF_PERIOD) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/handoff_views.tcl \
 	>> $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
 
+$(FINAL_DIR)/final.v: $(FINAL_DIR)/final.def ;
+
+# the inputs are named after every makefile is read, so that a revision's folder may be set in a later include
+.SECONDEXPANSION:
 .PHONY: handoff
-handoff: $(RESULTS_DIR)/okara_eq.gds $(FINAL_DIR)/final.def flow/handoff_views.tcl $(SDC_FILE)
+handoff: $$(HANDOFF_ODB) $$(HANDOFF_NETLIST) $$(HANDOFF_GDS) flow/handoff_views.tcl $(SDC_FILE) scripts/check_views.py
+	test -n '$(HANDOFF_GDS)' || { echo "handoff: revision $(REVISION) has no GDS"; exit 1; }
+	test '$(REVISION)' = a -o -n '$(HANDOFF_ECO_SCRIPTS)' || { echo "handoff: revision $(REVISION) has no ECO scripts"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(RESULTS_DIR)/okara_eq.gds $(HANDOFF_DIR)/
-	MODE=func SDC_FILE=$(SDC_FILE) $(call HANDOFF_VIEW,abstract,$(TYPICAL_LIB))
-	MODE=shift SDC_FILE=$(SDC_FILE) $(call HANDOFF_VIEW,abstract,$(TYPICAL_LIB))
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/okara_eq.gds
+	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/okara_eq.v
+	$(call HANDOFF_VIEW,abstract,$(TYPICAL_LIB))
+	MODE=func SDC_FILE=$(SDC_FILE) $(call HANDOFF_VIEW,constraints,$(TYPICAL_LIB))
+	MODE=shift SDC_FILE=$(SDC_FILE) $(call HANDOFF_VIEW,constraints,$(TYPICAL_LIB))
+	grep -q 'create_clock .*-period $(HANDOFF_PERIOD)0* .*core_clk' $(HANDOFF_DIR)/okara_eq_func.sdc
+
 	sed '/^set_driving_cell/d' $(SDC_FILE) > $(HANDOFF_DIR)/views.sdc
 	SDC_FILE=$(HANDOFF_DIR)/views.sdc $(call HANDOFF_VIEW,slow,$(SLOW_LIB),$(call RCX_RULES,max))
 	SDC_FILE=$(HANDOFF_DIR)/views.sdc $(call HANDOFF_VIEW,typical,$(TYPICAL_LIB),$(call RCX_RULES,nom))
 	SDC_FILE=$(HANDOFF_DIR)/views.sdc $(call HANDOFF_VIEW,fast,$(FAST_LIB),$(call RCX_RULES,min))
 	rm $(HANDOFF_DIR)/views.sdc
-	ls -l $(HANDOFF_DIR)
+	python3 scripts/check_views.py $(HANDOFF_DIR) > $(HANDOFF_DIR)/views_check.txt || { cat $(HANDOFF_DIR)/views_check.txt; exit 1; }
+	cat $(HANDOFF_DIR)/views_check.txt
+	$(if $(HANDOFF_ECO_SCRIPTS),mkdir -p $(HANDOFF_DIR)/eco && cp $(HANDOFF_ECO_SCRIPTS) $(HANDOFF_DIR)/eco/)
+	ls -lR $(HANDOFF_DIR)
 
 # layout picture for the README, drawn by OpenROAD from the final DEF
 doc/layout.png: $(RESULTS_DIR)/okara_eq.def flow/layout_image.tcl

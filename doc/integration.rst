@@ -1,0 +1,231 @@
+==============================
+OKARA-EQ integration notes
+==============================
+
+``okara_eq`` is a hardened block of one flat level in sky130hd, 3396.12 um by
+2425.80 um, with 13 SRAM macros inside it. The chip carries two instances.
+Each instance equalizes its own share of the carriers, so the chip's 48 or 24
+carriers per instance (at 32 or 16 lanes) add up. The two instances share no
+signal, and each has its own ingress from the front end, its own egress to the
+channel decoder and its own node on the register ring. Both revisions are
+delivered. Revision A runs ``core_clk`` at 10 ns and revision B at 9.615 ns.
+
+Every figure below names the folder of the run that made it. Figures of
+revision A come from the base layout's hand-off in ``build/handoff/a``, made by
+``make handoff`` from ``build/flow/final/final.odb``.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes revision A into ``build/handoff/a``. ``make handoff
+REVISION=b`` writes revision B into ``build/handoff/b`` from the last ECO
+round's folder, which ``ECO_B_FINAL_DIR`` names. Both use the same recipe, and
+each view of a corner is written in a laypnr session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``okara_eq.gds``
+     - layout, merged with the kit's cell and SRAM layouts
+   * - ``okara_eq.lef``
+     - abstract, with the signal pins, the met5 supply pins and obstructions
+   * - ``okara_eq.v``
+     - netlist without supply pins or physical-only cells, the one proved
+       equal to the RTL
+   * - ``okara_eq_power.v``
+     - netlist with supply pins, tap, fill and decap cells, for LVS
+   * - ``okara_eq_slow.lib``, ``okara_eq_typical.lib``, ``okara_eq_fast.lib``
+     - timing models at ss 100 C 1.60 V, tt 25 C 1.80 V and ff -40 C 1.95 V
+   * - ``okara_eq_slow.spef``, ``okara_eq_typical.spef``, ``okara_eq_fast.spef``
+     - parasitics from the kit's maximum, nominal and minimum extraction rules
+   * - ``okara_eq_func.sdc``, ``okara_eq_shift.sdc``
+     - resolved constraints of each mode at the revision's period
+   * - ``eco/``
+     - revision B only: the ECO scripts that made it from revision A
+   * - ``views_check.txt``
+     - clock-to-output and insertion delay of each timing model
+
+The timing models are written from constraints without the board driving
+cells, because the model would otherwise count the driver into every arc from
+an input, and with the clock source latency set to zero. Every model is
+written with only its own corner loaded. The recipe then fails unless every
+output's clock-to-output and each clock's insertion delay fall from the slow
+model through the typical one to the fast one. In ``build/handoff/a`` the
+output arcs span 2.131 to 6.132 ns at ss, 1.141 to 3.281 ns at tt and 0.749 to
+2.151 ns at ff. Every corner's model uses the SRAMs' typical view (see
+`SRAM estimates`_).
+
+The sizes of revision A in ``build/handoff/a`` are:
+
+==========================  ============
+File                        Bytes
+==========================  ============
+``okara_eq.gds``            252,062,276
+``okara_eq.lef``            75,292
+``okara_eq.v``              31,380,422
+``okara_eq_power.v``        92,263,801
+``okara_eq_slow.lib``       337,317
+``okara_eq_typical.lib``    360,076
+``okara_eq_fast.lib``       362,956
+``okara_eq_slow.spef``      264,780,503
+``okara_eq_typical.spef``   257,899,665
+``okara_eq_fast.spef``      247,797,361
+``okara_eq_func.sdc``       66,302
+``okara_eq_shift.sdc``      71,764
+==========================  ============
+
+
+Pins
+====
+
+Every signal pin is on the block's edge. The pins of ``build/handoff/a``
+(``okara_eq.lef``) are placed as follows, with x and y the pin centres in um
+from the block's lower left corner.
+
+=======  ==============================================  ======  =====  ====================
+Edge     Group                                           Layer   Pins   Position (um)
+=======  ==============================================  ======  =====  ====================
+west     ``in_valid``, ``in_first``, ``in_ready``         met3    3      y 1042.8 to 1056.4
+west     ``in_data[47:0]``                                met3    48     y 1063.2 to 1382.8
+east     ``out_valid``, ``out_first``, ``out_last``,      met3    4      y 1468.5 to 1490.9
+         ``out_ready``
+east     ``out_data[47:0]``                               met3    48     y 1498.4 to 1849.9
+north    ``core_clk``, ``core_rst_n``, ``ring_clk``,      met2    4      x 2106.1 to 2129.6
+         ``ring_rst_n``
+north    ``ring_in_valid``, ``ring_in_data[7:0]``         met2    9      x 2137.4 to 2199.9
+north    ``ring_out_valid``, ``ring_out_data[7:0]``       met2    9      x 2207.8 to 2270.3
+south    ``scan_in[7:0]``, ``scan_out[7:0]``              met2    16     x 217.8 to 3177.9
+south    ``scan_en``, ``test_mode``                       met2    2      x 1694.0 to 1702.2
+=======  ==============================================  ======  =====  ====================
+
+The met3 pins are 0.80 um by 0.30 um and the met2 pins 0.14 um by 0.49 um. Each
+``scan_in[i]`` stands beside its ``scan_out[i]``. Port functions, directions
+and transfers are given in *OKARA-EQ interface*, section Ports.
+
+
+Clocks and resets
+=================
+
+=============  =====================  ==============================  ===========
+Clock          Revision A             Revision B                      Shift mode
+=============  =====================  ==============================  ===========
+``core_clk``   10 ns                  9.615 ns                        50 ns
+``ring_clk``   50 ns, asynchronous    50 ns, asynchronous             50 ns
+=============  =====================  ==============================  ===========
+
+Each domain has an active-low reset (``core_rst_n``, ``ring_rst_n``), asserted
+asynchronously and released inside the block through a two-flop synchronizer
+of its own domain. The handshake flops of both domains take either reset. Each
+reset must be held low for at least 100 ns, two ``ring_clk`` periods, so that
+every synchronizer and handshake flop of both domains sees a clock edge of its
+own domain while in reset. The resets may be released in either order. In the
+functional constraints each reset port is bounded to one core period. In
+``shift`` the tester holds both resets released, and ``test_mode`` takes them
+past the synchronizers.
+
+The clock insertion delay inside the block is read from the timing models'
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at zero input slew.
+The chip's clock tree must deliver each clock to the block's pin early by this
+much against the chip's own registers that exchange data with it.
+
+================  ===============  ==================  ===============
+Arc (ns)          ss (``slow``)    tt (``typical``)    ff (``fast``)
+================  ===============  ==================  ===============
+``core_clk`` min  2.961            1.609               1.072
+``core_clk`` max  3.980            2.203               1.484
+``ring_clk`` min  1.167            0.669               0.457
+``ring_clk`` max  1.372            0.784               0.536
+================  ===============  ==================  ===============
+
+These are the figures of ``build/handoff/a/views_check.txt``. The figures of
+revision B are not yet available, since its last ECO round had not written its
+database when these notes were made.
+
+
+Supply and keep-out
+===================
+
+The supply pins are ``VPWR`` and ``VGND``, each 44 horizontal met5 straps
+3.20 um wide, from x = 11.04 to 3384.68 um, at a pitch of 54.40 um in each net.
+``VGND`` straps start at y = 36.48 um and ``VPWR`` straps at y = 63.68 um
+(``build/handoff/a/okara_eq.lef``). The chip grid lands on these straps. The
+block's own grid is on met1 rails, met4 vertical straps and the met5 straps,
+and reaches every SRAM's met4 supply pins. The static drop limit of 3% a rail
+is the specification's, and the block's share of it adds to the chip grid's.
+
+The abstract obstructs the whole outline on li1 and met1 to met5, so the chip
+can neither place cells nor route over the block. Signals reach the block only
+at its edge pins, and supply only at its met5 straps. The chip's met5 straps
+over the block must therefore coincide with the block's straps or stop at its
+edge.
+
+
+Scan and test
+=============
+
+The block contains 8 scan chains of mux-D flops, balanced to within one flop
+and stitched by location, with a lockup latch where a chain changes clock. Chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In ``shift``, ``scan_en``
+and ``test_mode`` are 1 and both clocks run from the tester at 20 MHz. The
+SRAMs are not in the chains. The scan shift simulation of the routed netlist in
+the fourth whole sign-off run (*OKARA-EQ sign-off runs*) flushed all 8 chains
+in 2,650 shift cycles. In functional operation ``scan_en`` and ``test_mode``
+must be held at 0. The chip's test controller can drive the 16 scan pins of
+both instances in parallel or chain them.
+
+
+Register ring
+=============
+
+The ring runs on ``ring_clk`` and passes frames byte by byte from
+``ring_in_data`` to ``ring_out_data``. A node answers frames that carry its
+address and forwards every other frame unchanged, 9 cycles after the frame's
+first byte. Frames, registers and timing are given in *OKARA-EQ interface*,
+section Register ring.
+
+The node address is the RTL parameter ``NODE_ADDRESS``, which is 0x10 in the
+hardened netlist, so both instances have address 0x10. On one daisy chain the
+first instance answers every frame to 0x10, and the second sees only answers,
+which it forwards. The two instances must therefore sit on separate rings (or
+separate segments with their own frame source) until a netlist with a second
+address is built. No such netlist exists in this hand-off.
+
+
+SRAM estimates
+==============
+
+The SRAM macros have a typical Liberty view only. Every model of the block
+reads that view at every corner, with a 10% derate on the macros' delays, so
+every slow- and fast-corner figure on an SRAM path is an estimate. This
+includes the insertion delay of the SRAM clock pins, the SRAM read paths into
+their wrappers' registers, and any arc of the timing models that passes an
+SRAM. The macro power of 6 mW a 512x32 and 4 mW a 256x32 is an estimate as
+well.
+
+
+Revisions
+=========
+
+=================  ==============================  ==================================================
+Item               Revision A                      Revision B
+=================  ==============================  ==================================================
+``core_clk``       10 ns                           9.615 ns
+layout             ``build/flow/final``            last ECO round under ``build/eco_b``
+hand-off           ``build/handoff/a``             ``build/handoff/b``
+ECO scripts        none                            ``eco/*.tcl``, copied into the hand-off
+constraints        ``okara_eq_func.sdc`` at 10 ns  ``okara_eq_func.sdc`` at 9.615 ns
+=================  ==============================  ==================================================
+
+Revision B is made by timing ECO rounds on the routed revision A database.
+SRAMs, pins, outline, power grid, clock gates and clock tree topology stay as
+they are, so the pin table, the supply pins and the abstract's obstructions
+are the same. The logic stays equivalent, so both netlists have the same ports
+and registers. Its timing models, SPEF and insertion delays differ and are not
+yet available. The recipe was run with revision A's database standing in for
+revision B's at 9.615 ns (``build/handoff/b_standin``), which proves only that
+it writes every view and the constraints at that period. None of its figures
+belong to revision B.
