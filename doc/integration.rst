@@ -141,9 +141,10 @@ Arc (ns)          ss (``slow``)    tt (``typical``)    ff (``fast``)
 ``ring_clk`` max  1.372            0.784               0.536
 ================  ===============  ==================  ===============
 
-These are the figures of ``build/handoff/a/views_check.txt``. The figures of
-revision B are not yet available, since its last ECO round had not written its
-database when these notes were made.
+These are the figures of ``build/handoff/a/views_check.txt``. The views of
+revision B (``build/handoff/b/views_check.txt``, from ECO round 1 at commit
+f8d611b) give the same insertion delays to the picosecond, because the round
+resized 11 data-path cells and left the clock tree as it was.
 
 
 Supply and keep-out
@@ -224,8 +225,6 @@ Revision B is made by timing ECO rounds on the routed revision A database.
 SRAMs, pins, outline, power grid, clock gates and clock tree topology stay as
 they are, so the pin table, the supply pins and the abstract's obstructions
 are the same. The logic stays equivalent, so both netlists have the same ports
-and registers. Its timing models, SPEF and insertion delays differ and are not
-yet available. The recipe was run with revision A's database standing in for
-revision B's at 9.615 ns (``build/handoff/b_standin``), which proves only that
-it writes every view and the constraints at that period. None of its figures
-belong to revision B.
+and registers. Its timing models and SPEF are written from round 1's database
+(``make handoff REVISION=b``). Its clock insertion delays equal revision A's,
+and its clock-to-output figures range over the same values at every corner.
