@@ -273,9 +273,36 @@ $(ECO_DIR)/eco.def: $(ECO_DIR)/inputs.sha $(ROUTE_DIR)/route.def
 	cp $(ROUTE_DIR)/route.sdc $(@D)/eco.sdc
 	$(call ODB_TO_DEF,$(@D)/eco.odb,$@) > $(@D)/def.log 2>&1
 
-$(ECO_DIR)/timing.rpt: $(ECO_DIR)/eco.def flow/stage_timing.tcl
-	$(call STAGE_TIMING,eco,$(@D)/eco.odb,extraction) > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+# The routed database is timed on parasitics extracted by OpenROAD with the sign-off's rules and cut resistances,
+# because the router's own extraction reads short nets slow (0.28 ns of setup at the slow corner).
+OPENROAD ?= openroad
+EXTRACTION_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_ANTENNA_LEFS)
+
+$(ECO_DIR)/signoff_%.spef: $(ECO_DIR)/eco.def flow/signoff_extraction.tcl
+	LEF_FILES='$(EXTRACTION_LEFS)' DEF_FILE=$< SPEF_FILE=$@.new \
+	  EXTRACTION_RULES=$(call RCX_RULES,$(if $(filter fast,$*),min,max)) \
+	  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/signoff_extraction.tcl > $(@D)/signoff_$*.log 2>&1 \
+	  || { tail -20 $(@D)/signoff_$*.log; exit 1; }
 	mv $@.new $@
+
+$(ECO_DIR)/timing.rpt: $(ECO_DIR)/eco.def flow/stage_timing.tcl $(ECO_DIR)/signoff_slow.spef $(ECO_DIR)/signoff_fast.spef
+	for corner in slow fast; do \
+	  STAGE=eco ODB_FILE=$(@D)/eco.odb SDC_FILE=$(SDC_FILE) PARASITICS=spef CORNER=$$corner \
+	  SPEF_FILE=$(@D)/signoff_$$corner.spef ENDPOINTS_FILE=$(@D)/endpoints_$$corner.tsv \
+	  SLOW_LIBS='$(SLOW_LIB) $(SRAM_LIBS)' FAST_LIBS='$(FAST_LIB) $(SRAM_LIBS)' \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/stage_timing.tcl || exit 1; done > $@.new 2>&1 \
+	  || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
+
+# worst endpoints of the routed database against a sign-off timing run of the same layout
+CORRELATION_DIR ?= build/signoff_timing
+.PHONY: timing-correlation
+timing-correlation: $(ECO_DIR)/timing.rpt
+	python3 scripts/compare_timing.py $(ECO_DIR)/endpoints_slow.tsv \
+	  $(CORRELATION_DIR)/timing/func/ss_100C_1v60/sta.tsv --side max
+	python3 scripts/compare_timing.py $(ECO_DIR)/endpoints_fast.tsv \
+	  $(CORRELATION_DIR)/timing/func/ff_n40C_1v95/sta.tsv --side min
 
 .PHONY: eco
 eco: $(ECO_DIR)/eco.def $(ECO_DIR)/timing.rpt
