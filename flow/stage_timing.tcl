@@ -4,7 +4,11 @@ foreach lib $::env([string toupper $corner]_LIBS) {
 }
 read_db $::env(ODB_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$::env(PARASITICS) eq "extraction"} {
+# The router's own extraction gives short nets up to a third more ground capacitance than the sign-off extraction,
+# which cost 0.28 ns of setup at the slow corner. Routed stages therefore read a SPEF made as sign-off makes it.
+if {$::env(PARASITICS) eq "spef"} {
+  read_spef $::env(SPEF_FILE)
+} elseif {$::env(PARASITICS) eq "extraction"} {
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
   set spef [file rootname $::env(ODB_FILE)]_$corner.spef
   write_spef $spef
@@ -31,6 +35,17 @@ report_clock_latency -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+
+# worst endpoints, for the comparison with sign-off
+if {[info exists ::env(ENDPOINTS_FILE)]} {
+  set endpoints [open $::env(ENDPOINTS_FILE) w]
+  foreach side {max min} {
+    foreach path [sta::find_timing_paths -path_delay $side -group_path_count 400 -endpoint_path_count 1 -sort_by_slack] {
+      puts $endpoints "$side\t[format %.6f [expr {[$path slack] * 1e9}]]\t[get_full_name [$path pin]]"
+    }
+  }
+  close $endpoints
+}
 
 # slew with the test controls free
 # Each mode holds scan_en and test_mode constant, which leaves their nets without slew in the reports above, while

@@ -1,0 +1,145 @@
+Timing correlation of the routed database with sign-off
+=======================================================
+
+The route check timed the routed database (``build/flow/eco/eco.odb``) at +0.126 ns of setup at the slow corner in
+``func``, while the sign-off timing of the same layout read +0.408 ns. The revision B rounds repair against the flow's
+timer, so the two must agree within 20 ps on the worst 100 endpoints in ``func``, for setup at ss and hold at ff.
+
+Sign-off timing
+---------------
+
+The sign-off timing run (``signoff run signoff/okara_eq.toml --only timing --out build/signoff_timing -j 4``, on
+the base layout of commit 0c132ab) extracts each corner in OpenROAD from the final DEF, with the kit's max rules for
+ss and min rules for ff and these cut resistances:
+
+=====  ==========
+Cut    Ohm a cut
+=====  ==========
+mcon   9.3
+via    4.5
+via2   3.41
+via3   3.41
+via4   0.38
+=====  ==========
+
+It then times one corner a session with the kit's slow or fast Liberty and the kit's typical SRAM views, sources the
+project's constraints after ``set ::clock_tree_built 1`` (case analysis of the mode, the 10% SRAM derate, 0.3 ns and
+50 ps of uncertainty), propagates the clocks and reads the SPEF again. CRPR is the timer's default. It reported:
+
+::
+
+    figures: period_ns=10 setup_slack_ns=0.40817 hold_slack_ns=0.10407 ...
+    worst max 0.408170   (func, ss_100C_1v60)
+    worst min 0.119546   (func, ff_n40C_1v95)
+
+Cause
+-----
+
+The same worst endpoint (``u_engine_fwd.u_trellis.s2_magnitude_q[62]$_DFF_P_/D``) leads both lists. Its data path
+took 8.869 ns in the flow and 8.583 ns in sign-off, and the capacitance of nearly every net along it was 5 to 10%
+higher in the flow. Each candidate was changed alone in the flow's session on the routed database. The results are
+in the table below (``build/corr``).
+
+=======================================================  ===============  ==============  ==============
+Session                                                  ss setup (ns)    ss hold (ns)    ff hold (ns)
+=======================================================  ===============  ==============  ==============
+router's extraction, as the route check ran it (e2)      0.126            0.537           0.109
+with the sign-off cut resistances (e5)                   0.124            0.537           not run
+older extraction engines of the router (v\_\*)           0.253            0.529           not run
+context depth 0 (o3)                                     0.793            0.510           not run
+sign-off's SPEF, run-time SRAM copies (s_ss, s_ff)       0.407            0.496           0.119
+sign-off's SPEF, kit SRAM views (s_ss_kit)               0.407            0.496           not run
+sign-off's SPEF, SPEF read again after the SDC           0.407            0.496           not run
+sign-off's SPEF, ``scan_en`` and ``test_mode`` free      -15.204          0.496           0.119
+OpenROAD extraction of ``eco.def`` as sign-off (or_ss)   0.407            0.496           not run
+=======================================================  ===============  ==============  ==============
+
+The gap is the extraction alone. Over all 145,006 nets the router's extraction gives 6% more capacitance than
+sign-off's, nearly all of it as ground capacitance on short nets, and 3.5% less resistance:
+
+==================  ==============================
+Sign-off net cap    Router / sign-off capacitance
+==================  ==============================
+under 2 fF          1.34
+2 to 5 fF           1.20
+5 to 10 fF          1.14
+10 to 30 fF         1.09
+30 to 100 fF        1.02
+over 100 fF         1.00
+==================  ==============================
+
+On one net of 0.91 fF (``_0186_``) sign-off has 0.75 fF to ground and 0.17 fF of coupling, the router 1.23 fF and
+0.15 fF. The via resistances move the worst setup by 2 ps. The run-time SRAM copies differ from the kit's views only
+in the removed 0.04 ns slew limit and change no slack. Reading the SPEF again after the SDC changes nothing. Leaving
+the test controls free times the test inputs against 4 ns of input delay and gives -15.2 ns, so the case analysis of
+the SDC must stay in force, as it does in the flow. The flow already times one corner a session, as sign-off does.
+The remaining 1.5 ps at ss is not explained.
+
+No option of the router's extraction was found that removes the excess. The older engines halve it on short nets but
+take capacitance off long ones, and a context depth of 0 takes 20% off long nets.
+
+Fix
+---
+
+The routed database is now extracted by OpenROAD (``flow/signoff_extraction.tcl``) from ``eco.def``, with the
+kit's rules and the cut resistances above, into ``build/flow/eco/signoff_slow.spef`` and ``signoff_fast.spef``.
+``flow/stage_timing.tcl`` reads such a SPEF when ``PARASITICS`` is ``spef`` (``SPEF_FILE``), and writes the worst 400
+endpoints of each side to ``ENDPOINTS_FILE``. The make rules are in ``tools/flow.mk``. The slow SPEF came out
+byte-identical in size to sign-off's (216,571,962 bytes), and timed in the same session it gives the same slack.
+An ECO stage can time the same way by reading that SPEF, or sign-off's ``parasitics/CORNER.spef`` of the layout that
+it starts from.
+
+``scripts/compare_timing.py`` lists the worst 100 endpoints of sign-off and of the flow side by side and fails when
+any differs by more than 20 ps, or when an endpoint is missing, a line is not parsed or a file cannot be read.
+``make timing-correlation`` runs it for ss setup and ff hold against ``build/signoff_timing``.
+
+Results
+-------
+
+================================  ===================  ===================  ==========
+Figure (func)                     Route check before   Route check after    Sign-off
+================================  ===================  ===================  ==========
+slow max (ns)                     0.126                0.407                0.408
+slow min (ns)                     0.537                0.496                0.496
+fast max (ns)                     3.428                3.398                3.398
+fast min (ns)                     0.109                0.119                0.120
+worst of 100, ss setup (ps)       364.6                2.2                  
+worst of 100, ff hold (ps)        25.3 (2 over 20)     0.3                  
+worst slew, test controls free    0.673                0.702                
+================================  ===================  ===================  ==========
+
+Before is ``build/corr/e2`` and ``e2_ff`` (the route check's own timing), after is ``make THREADS=4 route-check``
+and ``make THREADS=4 timing-correlation`` on ``build/flow/eco``. The sign-off column is ``build/signoff_timing``.
+The slew figure is now read on the sign-off extraction, 0.048 ns under the limit.
+
+Endpoints at ss, setup::
+
+     sign-off      flow    diff  endpoint (max, worst 100 of each side)
+        0.408     0.407   -1.5p  u_engine_fwd.u_trellis.s2_magnitude_q[62]$_DFF_P_/D
+        0.412     0.411   -1.2p  u_engine_bwd.u_trellis.sv_diff[0]$_DFF_P_/D
+        0.513     0.512   -1.0p  u_engine_fwd.u_trellis.s2_magnitude_q[59]$_DFF_P_/D
+        0.527     0.528   +0.3p  u_engine_bwd.u_channel_table.rotate_sum[12]$_DFF_P_/D
+        0.666     0.664   -2.2p  u_engine_fwd.u_trellis.s2_magnitude_i[62]$_DFF_P_/D
+    compared 100 endpoints, largest difference 2.2 ps, 0 over 20 ps
+
+Endpoints at ff, hold::
+
+     sign-off      flow    diff  endpoint (min, worst 100 of each side)
+        0.120     0.119   -0.1p  u_engine_bwd.u_survivor_store.u_dec1.rdata0[20]$_DFFE_PP_/SCD
+        0.120     0.119   -0.2p  u_engine_bwd.u_prefilter.carry_q[9]$_DFFE_PP_/SCD
+        0.125     0.125   +0.0p  u_ring.in_data_q[0]$_DFF_PP0_/D
+        0.148     0.148   +0.3p  u_engine_bwd.u_trellis.s2_magnitude_q[118]$_DFF_P_/SCD
+    compared 101 endpoints, largest difference 0.3 ps, 0 over 20 ps
+
+The comparison was seen to fail on the router's own extraction (127 of 127 endpoints over 20 ps at ss, 2 at ff), on
+the slow endpoint list shifted by 25 ps (100 over), on a list cut short with an unparsed line, and on a missing file.
+
+Not checked
+-----------
+
+- The effect of CRPR alone and of several corners in one session was not measured. Both the flow and sign-off time
+  one corner a session with the timer's default CRPR, and the slacks agree.
+- The shift mode and the typical corner were not compared.
+- The routed slew repair (``flow/eco_slew.tcl``) still chooses its nets on the router's extraction. It was not moved
+  to the new SPEF, so the slew margin of the late stages was not revisited.
+- The 1.5 ps left at ss was not traced.
