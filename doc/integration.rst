@@ -21,7 +21,7 @@ Hand-off views
 ``make handoff`` writes revision A into ``build/handoff/a``. ``make handoff
 REVISION=b`` writes revision B into ``build/handoff/b`` from the last ECO
 round's folder, which ``ECO_B_FINAL_DIR`` names. Both use the same recipe, and
-each view of a corner is written in a session of the router of its own.
+each view of a corner is written in a router session of its own.
 
 .. list-table::
    :header-rows: 1
