@@ -252,3 +252,40 @@ hold +0.109 ns by the flow's extraction, worst slew 0.673 ns), the scan shift (8
 four-state check, both equivalence proofs, the power ratio (0.91%), the clock report and the ``out_*`` check at
 9.615 ns. This run signs off revision A. The ``placed_setup_slack`` row stays in ``signoff/pending``, since it is the
 project's own check of the placed database and the sign-off command does not judge it.
+
+Revision B, first run
+---------------------
+
+``signoff run signoff/okara_eq_b.toml -j 8 --record`` ran at commit f8d611b on ECO round 1
+(``runs/revb_round1.rst``), built by ``make eco-b`` from the base of the fifth run. It took 52 minutes on 8 threads.
+Verdict::
+
+    SIGNOFF FAIL okara_eq_b (not signed off): 28 passed; failed: power, ir; not applicable: rebuilt, levels, faults,
+    record
+
+The power check failed on its period item, and IR drop failed with it because it is judged at that power::
+
+    FAIL  power        3 of 4 items passed
+            fail period/core_clk: the workload test=workload runs core_clk at 10 ns, and the mode func signs it off at
+            9.615 ns; pass the bench that period in power.workload
+
+The testbench takes its core period from ``+period_ns``, so the configuration now names the workload as
+``test=workload +period_ns=9.615``. ``power`` and ``ir`` were then run on their own with ``--record``
+(``signoff run signoff/okara_eq_b.toml --only power,ir --record``). Both passed: 312.2 mW on the
+workload at 9.615 ns and 0.081% (1.46 mV) of static drop on ``VPWR``. A whole run with the corrected configuration has not been made.
+
+Every other check passed, among them ``frozen`` (6 of 6), ``goals`` (both ECO goals, 0.0076% added or resized and
+0.0028% moved, and the three goals of revision A), ``slack``, ``clocks``, ``electrical``, ``equiv``, ``rtl``,
+``routing``, ``antenna``, ``drc`` and ``lvs``.
+
+==============  ===========  =========  ===========  ==========
+Corner          func setup   func hold  shift setup  shift hold
+==============  ===========  =========  ===========  ==========
+ss, 100 C       0.170        0.496      20.864       0.325
+tt, 25 C        2.593        0.232      22.665       0.191
+ff, -40 C       3.205        0.120      23.381       0.104
+==============  ===========  =========  ===========  ==========
+
+The project's checks that ran on the round are the change count, the supply-wire check, both equivalence proofs and
+the scan shift of its netlist (8 chains, 2,650 shift cycles). The power ratio, the clock report and the port check
+did not run on it.

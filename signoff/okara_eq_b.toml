@@ -16,6 +16,10 @@ gds = "$layout/okara_eq.gds"
 start = "build/flow/final/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
+# The workload runs the testbench's core clock at the revision B period, which the sign-off's power check requires.
+[power]
+workload = "test=workload +period_ns=9.615"
+
 # modes
 
 [[mode]]
