@@ -94,8 +94,9 @@ marked planned.
      - 7.5 ns a stage at ss once placed, an all-pairs compare-select, one
        carry-save tree for the squares and the metric add, and a 0.4 ns
        setup margin in revision A's repair.
-     - placed timing per stage at the slow corner, the revision B ECO
-       rounds (planned)
+     - placed timing per stage at the slow corner, and revision B's ECO
+       round 1, which met 9.615 ns at sign-off with 11 cells resized
+       (``runs/revb_round1.rst``)
    * - R8
      - A latency taken from a back-to-back run includes the wait for the
        previous burst, about 2,223 cycles against 1,400, while the limit
@@ -126,7 +127,9 @@ marked planned.
        routing only under a placement blockage, and each macro faces its
        most used bus toward its logic. The 13 macros fit with 60 um
        channels.
-     - floorplan check in CI, congestion map at global route (planned)
+     - floorplan check in CI. The congestion map at global route is not
+       yet drawn, and 10 gcell edges stay over capacity after the full
+       global route
    * - S1
      - At usual channel gains the metric difference between the survivor and
        its neighbour is in the hundreds, so the 4-bit difference saturates
@@ -164,8 +167,9 @@ marked planned.
      - Port budgets count from the mean clock arrival at the port registers,
        the egress registers are on a short branch, and revision A checks
        ``out_*`` timing at 9.615 ns after the clock tree is built.
-     - sign-off clocks check, ``out_*`` timing at 9.615 ns after the clock
-       tree (planned). The routed base keeps the egress registers at 3.7 to
+     - sign-off clocks check (fifth run), ``out_*`` timing at 9.615 ns
+       after the clock tree (``make out-budget-b``, +0.855 ns setup), and
+       revision B's whole sign-off run. The routed base keeps the egress registers at 3.7 to
        3.9 ns of latency, near the mean, not on a short branch
    * - S5
      - With ``out_ready`` registered the egress sees a stop one cycle late,

@@ -117,6 +117,24 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,864
      - ``signoff_runs.rst``, ``route_slew_repair.rst``
+   * - fifth whole sign-off, commit 0c132ab, from an empty build folder
+     - sign-off, SIGNOFF PASS
+     - +0.408
+     - 0
+     - +0.104
+     - 10
+     - 0
+     - 113,864
+     - ``signoff_runs.rst``
+   * - flow timing on the sign-off's extraction rules, same layout
+     - route check
+     - +0.407
+     - 0
+     - +0.119
+     - 10
+     - 0
+     - 113,864
+     - ``timing_correlation.rst``
    * - revision A layout at 9.615 ns, commit 0c132ab
      - sign-off timing
      - +0.023
@@ -135,6 +153,15 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,864
      - ``revb_round1.rst``
+   * - revision B whole sign-off on round 1, commit f8d611b
+     - sign-off, FAIL on power and IR (workload at 10 ns)
+     - +0.170
+     - 0
+     - +0.104
+     - not read
+     - 0
+     - 113,864
+     - ``signoff_runs.rst``
 
 Routed base: partial sign-off
 -----------------------------
