@@ -71,6 +71,7 @@ POWER_DIR ?= $(CHECKS_DIR)/power
 POWER_IDLE_FROM_PS ?= 2000000
 POWER_WORKLOAD_FROM_PS ?= 26280000
 POWER_WORKLOAD_TO_PS ?= 134330000
+POWER_PLUSARGS ?=
 POWER_SIM = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify $(CELL_MODELS) $(POWER_NETLIST) tb/okara_eq_tb.sv \
 	--top okara_eq_tb --seed 1 --build-threads $(THREADS) --threads $(THREADS) --activity-scope okara_eq_tb.dut \
 	--status $(@D)/status.txt --status-ended
@@ -78,14 +79,14 @@ POWER_SIM = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify $(CELL_MODELS)
 $(POWER_DIR)/idle/activity.saif: $(POWER_NETLIST) $(CELL_MODELS) tb/okara_eq_tb.sv
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/status.txt
-	$(POWER_SIM) +test=idle --activity $@ --activity-from $(POWER_IDLE_FROM_PS) > $(@D)/sim.log 2>&1; status=$$?; \
+	$(POWER_SIM) +test=idle $(POWER_PLUSARGS) --activity $@ --activity-from $(POWER_IDLE_FROM_PS) > $(@D)/sim.log 2>&1; status=$$?; \
 	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(@D)/sim.log && [ -s $@ ] \
 	  || { grep -v warning $(@D)/sim.log | tail -5; cat $(@D)/status.txt; rm -f $@; exit 1; }
 
 $(POWER_DIR)/workload/activity.saif: $(POWER_NETLIST) $(CELL_MODELS) tb/okara_eq_tb.sv
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/status.txt
-	$(POWER_SIM) +test=workload --activity $@ --activity-from $(POWER_WORKLOAD_FROM_PS) -timeout $(POWER_WORKLOAD_TO_PS) \
+	$(POWER_SIM) +test=workload $(POWER_PLUSARGS) --activity $@ --activity-from $(POWER_WORKLOAD_FROM_PS) -timeout $(POWER_WORKLOAD_TO_PS) \
 	  > $(@D)/sim.log 2>&1; \
 	  grep -q '^timeout $(POWER_WORKLOAD_TO_PS)$$' $(@D)/status.txt && ! grep -q 'BENCH FAIL' $(@D)/sim.log && [ -s $@ ] \
 	  || { grep -v warning $(@D)/sim.log | tail -5; cat $(@D)/status.txt; rm -f $@; exit 1; }

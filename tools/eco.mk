@@ -73,3 +73,22 @@ eco-b-equivalence-base: $(ECO_B_NETLIST) $(LAYOUT_NETLIST_DIR)/okara_eq.v $(SRAM
 
 eco-b-timing: $(ECO_B_ROUND1)/final.def
 	$(SIGNOFF) run $(ECO_B_CONFIG) --only timing,electrical --out $(ECO_B_ROUND1)/signoff_timing -j $(THREADS)
+
+# the project's own checks of the last round, in a folder of their own
+CHECKS_B_DIR ?= build/checks_b
+
+.PHONY: eco-b-scan-shift eco-b-power-ratio eco-b-clocks
+eco-b-scan-shift: $(ECO_B_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_B_NETLIST) SCAN_DIR=$(CHECKS_B_DIR)/scan_shift
+
+# The windows hold the same bursts as at 10 ns, from one period before the first beat of burst 3 to one period before
+# that of burst 8. At 9.615 ns these beats come at 25,297.065 ns and 129,187.140 ns, which is not the 10 ns time
+# scaled, because the reset and the ring configuration ahead of the bursts run on the ring clock.
+eco-b-power-ratio: $(ECO_B_FINAL_DIR)/final.def
+	CORE_PERIOD=$(ECO_B_PERIOD) $(MAKE) --no-print-directory power-ratio \
+	  POWER_NETLIST=$(ECO_B_FINAL_DIR)/final.v POWER_DB=$(ECO_B_FINAL_DIR)/final.odb POWER_DIR=$(CHECKS_B_DIR)/power \
+	  POWER_PLUSARGS=+period_ns=$(ECO_B_PERIOD) POWER_WORKLOAD_FROM_PS=25287450 POWER_WORKLOAD_TO_PS=129177525
+
+eco-b-clocks: $(ECO_B_FINAL_DIR)/final.def
+	CORE_PERIOD=$(ECO_B_PERIOD) $(MAKE) --no-print-directory clock-report out-budget-b \
+	  CLOCK_DB=$(ECO_B_FINAL_DIR)/final.odb CLOCK_REPORT_DIR=$(CHECKS_B_DIR)/clocks
