@@ -36,12 +36,17 @@ placed-slack: place
 ci: model cases docs bench mutants xcheck equivalence place early floorplan-check placed-slack route route-check scan-shift \
 	equivalence-layout
 
-# The whole sign-off rebuilds the layout to GDS and the hand-off views, runs the sign-off command in both modes, and
-# then the project's own checks of what the command does not measure. Every part runs, and the target fails at the end
-# if any part failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed with the figures that it holds.
+# The whole sign-off rebuilds revision A to GDS and its hand-off views, signs it off, and runs the project's own checks
+# of what the command does not measure. It then runs the ECO rounds of revision B on that database, builds revision B's
+# views, and signs off and checks revision B the same way. Every part runs, and the target fails at the end if any part
+# failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed with the figures that it holds, and
+# SIGNOFF_ARGS=--release applies the release bars to both levels.
 SIGNOFF_ARGS ?=
+SIGNOFF_RUN_B := signoff run signoff/okara_eq_b.toml -j $(THREADS)
 OWN_CHECKS := route-check scan-shift xcheck equivalence equivalence-layout power-ratio clock-report out-budget-b
+OWN_CHECKS_B := eco-b-changes eco-b-grid eco-b-equivalence eco-b-equivalence-base eco-b-scan-shift eco-b-power-ratio \
+	eco-b-clocks
 
 .PHONY: signoff
 signoff: gds handoff
@@ -50,4 +55,12 @@ signoff: gds handoff
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; \
 	done; \
+	if $(MAKE) --no-print-directory eco-b && $(MAKE) --no-print-directory handoff REVISION=b; then \
+	  $(SIGNOFF_RUN_B) $(SIGNOFF_ARGS) || status=1; \
+	  for check in $(OWN_CHECKS_B); do \
+	    $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; \
+	  done; \
+	else \
+	  echo "failed: revision B rounds or views"; status=1; \
+	fi; \
 	exit $$status
