@@ -11,6 +11,9 @@ ECO_B_FINAL_DIR := $(ECO_B_ROUND1)
 ECO_B_VARIANT := $(BUILD_NAME)_eco_b_round1
 ECO_B_RESULTS := $(ORFS_HOME)/results/sky130hd/okara_eq/$(ECO_B_VARIANT)
 ECO_B_SETUP_MARGIN ?= 0.15
+# The rounds run on a fixed thread count, the one that made and recorded round 1, because the repair's choices can
+# change with the count and the sign-off record of revision B holds the round's exact changes.
+ECO_B_THREADS := 4
 ECO_B_HOLD_MARGIN ?= 0.05
 
 # The sign-off command exits non-zero when timing fails, which is expected of the base at the new period, so only the
@@ -32,7 +35,7 @@ $(ECO_B_ROUND1)/final.def: eco/round1_setup.tcl $(ECO_DIR)/eco.odb $(ECO_B_BASE_
 	  SETUP_MARGIN=$(ECO_B_SETUP_MARGIN) HOLD_MARGIN=$(ECO_B_HOLD_MARGIN) DONT_USE='$(LATE_DONT_USE)' \
 	  FILL_CELLS='$(shell sed -n 's/^export ECO_FILL_CELLS = //p' flow/config.mk)' \
 	  REGION_MEMBERS_TCL=flow/region_members.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
-	  $(LAYPNR) -exit -no_init -threads $(THREADS) eco/round1_setup.tcl > $(@D)/round.log 2>&1 \
+	  $(LAYPNR) -exit -no_init -threads $(ECO_B_THREADS) eco/round1_setup.tcl > $(@D)/round.log 2>&1 \
 	  || { tail -40 $(@D)/round.log; exit 1; }
 	grep '^round:' $(@D)/round.log
 
