@@ -223,7 +223,8 @@ $(GRT_DIR)/grt.def: $(GRT_DIR)/inputs.sha $(CTS_DIR)/cts.def
 	$(ORFS_LATE_MAKE) do-5_1_grt > $(@D)/grt.log 2>&1 || { tail -40 $(@D)/grt.log; exit 1; }
 	cp $(LATE_RESULTS)/5_1_grt.odb $(@D)/grt.odb
 	cp $(LATE_RESULTS)/5_1_grt.sdc $(@D)/grt.sdc
-	cp $(LATE_REPORTS)/congestion.rpt $(LATE_REPORTS)/grt_antennas.log $(@D)/
+	cp $(LATE_REPORTS)/congestion.rpt $(LATE_REPORTS)/congestion_post_*.rpt $(LATE_REPORTS)/grt_antennas.log $(@D)/
+	cp $(LATE_RESULTS)/route.guide $(@D)/
 	$(call ODB_TO_DEF,$(@D)/grt.odb,$@) > $(@D)/def.log 2>&1
 
 $(GRT_DIR)/timing.rpt: $(GRT_DIR)/grt.def flow/stage_timing.tcl
@@ -420,6 +421,16 @@ doc/layout.png: $(RESULTS_DIR)/okara_eq.def flow/layout_image.tcl
 
 .PHONY: layout-image
 layout-image: doc/layout.png
+
+# congestion picture of the global route: guide demand against the reserved capacity, with the router's overflowing
+# gcells after the full route and after each incremental update marked
+doc/congestion.png: $(GRT_DIR)/grt.def scripts/congestion_map.py $(GLOBAL_ROUTE_HOOKS)
+	python3 scripts/congestion_map.py --def $< --guide $(GRT_DIR)/route.guide --lef $(SRAM_LEFS) \
+	  --adjustments flow/global_route.tcl --overflow $(GRT_DIR)/congestion.rpt $(GRT_DIR)/congestion_post_*.rpt \
+	  --width 600 --out $@
+
+.PHONY: congestion-image
+congestion-image: doc/congestion.png
 
 .PHONY: clean
 clean:
