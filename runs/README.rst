@@ -162,6 +162,42 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,864
      - ``signoff_runs.rst``
+   * - trial: placement with the rotation tap registered
+     - placement
+     - +0.229
+     - 0
+     - not run
+     - not run
+     - not run
+     - 113,792
+     - ``placed_timing.rst``
+   * - trial: no met3 reserve, density 0.52, rotation tap registered
+     - detailed route, route check FAIL (slew 1.396 ns)
+     - +0.656
+     - 0
+     - +0.067
+     - 25 edges (3 after repair)
+     - 0
+     - 113,792
+     - ``route_global_congestion.rst``
+   * - trial: base flow with the rotation tap registered
+     - detailed route, then sign-off timing at 9.615 ns FAIL (shift hold -0.141 ns, one SRAM pin load)
+     - +0.553
+     - 0
+     - +0.071
+     - 23 edges (14 after repair)
+     - 0
+     - 113,792
+     - ``route_global_congestion.rst``
+   * - trial: slew margin 15% after the tree, same netlist
+     - detailed route
+     - +0.561
+     - 0
+     - +0.093
+     - 22 edges (12 after repair)
+     - 0
+     - 113,792
+     - ``route_slew_repair.rst``
 
 Routed base: partial sign-off
 -----------------------------

@@ -129,6 +129,7 @@ E    D with S3 reworked, SRAMs flipped and regrouped                            
 F    E without ``fa`` and ``ha`` cells                                                109,777   0.000     0.000
 G    F with the group terms a cycle ahead and without ``fah`` cells                   113,864   -1.582    -44.726
 H    G with the merge region (the layout above)                                       113,864   -0.066    -0.069
+I    H with the rotation tap registered (trial, not in the base)                      113,792   0.000     0.000
 ===  ===============================================================================  ========  ========  =========
 
 G and H share one netlist, yet the S3 slack was 0.234 ns in G and 0.753 ns in H. Placement moves a stage by up to
@@ -158,14 +159,73 @@ that it runs passed in both modes (lock, exceptions, constrained, sdc and placem
 lie on a tap row). ``scripts/check_floorplan.py`` passed with 0 misses, including the orientations and keep-outs of
 the flipped macros.
 
+Channel table rotation
+----------------------
+
+In run H two ``core_clk`` endpoints failed, ``rotate_sum[12]`` by 66 ps and ``rotate_sum[11]`` by 3 ps, both in the
+backward channel table. The path started at the table's tap counter, decoded the tap select, and drove it through five
+buffers to the 336 channel registers, which lie over 1,050 um by 675 um (x 2,150 to 3,197 um, y 492 to 1,167 um)
+because the header writes them from the west and both trellis copies read them. The select alone arrived at 4.09 ns,
+and the 13-bit add after the tap multiplexer took the rest::
+
+    u_engine_bwd.u_channel_table.count[0]$_DFFE_PP0P_/Q    0.835
+    load_slew31020/X (sky130_fd_sc_hd__buf_4)              4.085
+    u_engine_bwd.u_channel_table._5067_/X (a22o_1)         4.700
+    u_engine_bwd.u_channel_table.rotate_sum[12]/D          9.283   required 9.217   slack -0.066
+
+Two placement regions for the tables were tried first. One next to the merge region moved the traceback's path to
+the survivor store's addresses to -1.240 ns, and one over the backward table's registers alone took the path out at
+placement but left reset recovery into the trellis's ``alive`` registers at -1.129 ns after routing. Neither was
+kept.
+
+A trial netlist registers the selected tap (``tap_q``) and starts the rotation from that register, one cycle later.
+The write of the last rotated tap moves from count 9 to count 10 of the 13-cycle table sequence, so ``ready`` and
+every port are unchanged. The unit testbench ``tb/unit/channel_table_tb`` passes with the change and fails with its
+corrupted vectors. Run I is that netlist, placed with the flow of run H. The change is not in the RTL, because the
+base was frozen at commit 0c132ab before the trial and revision B is built on it.
+
+=====================================  ==========  ==========
+Endpoint group at placement            Run H       Run I
+=====================================  ==========  ==========
+``core_clk`` WNS                       -0.066 ns   +0.229 ns
+backward ``rotate_sum``                -0.066 ns   +1.808 ns
+forward ``rotate_sum``                 not read    +1.172 ns
+``tap_q`` (both tables)                none        +1.967 ns
+=====================================  ==========  ==========
+
+The stage table of run I, from the same report::
+
+    trellis_s0 1.061   trellis_s1 0.693   trellis_s2 0.896   trellis_s3 0.229
+    prefilter  0.846   traceback  0.478   merge      1.356   ingress    1.719
+
+The worst ``core_clk`` path is now trellis S3 in the forward engine (``sv_diff``), which had 0.753 ns in run H and
+0.234 ns in run G, so it is the stage that placement moves most. Routed with the base's flow, the trial layout has
+0.553 ns of setup at the slow corner by the route check (``runs/route_slew_repair.rst``).
+
+The sign-off's timing and electrical checks of okara_eq_b on that routed trial layout (``signoff run
+signoff/okara_eq_b.toml -D layout=build/flow/final --only timing -j 4``) gave +0.245 ns of setup at 9.615 ns, where
+the frozen base has +0.023 ns, but failed two checks that the base passes::
+
+    fail hold/shift/tt_025C_1v80: -0.14076 ns (at least 0), scan_in[2] to
+      u_engine_bwd.u_survivor_store.write_diff[12]$_DFFE_PP_/SCD; 2 of 42145 endpoints miss
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst
+      u_engine_fwd.u_survivor_store.u_diff1.u_macro/dout0[14] 63.38 fF (at most 27.56)
+
+The shift-mode hold repair runs once, at the clock tree with estimated wires and at the slow and fast corners
+(``flow/shift_hold.tcl``), and nothing after it times shift mode. On this layout the path from ``scan_in[2]`` to the
+first flop of chain 2, whose clock arrives 1.5 ns after the ring clock that times the input, had +0.15 ns after
+that repair and -0.141 ns at the routed typical corner, which the repair does not time. The SRAM read pin drives a wire that placement stretched
+to its far load. Both are flow weaknesses that the frozen base escapes by its placement, and both would need a fix
+(shift-mode hold repair after routing at all three corners, and a load limit on the SRAM read pins after routing)
+before the tap register can go into a later base. The ``placed_setup_slack`` row therefore stays in
+``signoff/pending``.
+
 Still open
 ----------
 
-- Two ``core_clk`` endpoints fail by up to 66 ps, ``rotate_sum[11]`` and ``[12]`` of the backward channel table. The
-  table's tap counter selects among seven registered taps that placement spreads over 1.3 mm. A region for each
-  channel table next to the merge region was tried and took it out, but it pushed the traceback's path to the
-  survivor store's addresses to -1.240 ns, so it was not kept. Registering the selected tap before the rotation, in
-  the channel table, would end the path.
+- In the frozen base (run H) ``rotate_sum[12]`` and ``[11]`` of the backward channel table still fail at placement by
+  up to 66 ps (``placed_setup_slack`` in ``signoff/pending``). The routed base meets them with 0.48 ns to spare. The
+  fix of run I waits for the two flow fixes above.
 - The traceback has 0.134 ns of slack, short of the 0.485 ns that revision B needs. Its path runs from
   ``tag_slot`` through the selection of survivor read data held beside four memories.
 - S1 holds the budget by 76 ps, less than the variation between placements.
