@@ -71,6 +71,43 @@ against repair, so the stage releases them for its own edit and holds both halve
 ``signoff run signoff/okara_eq.toml -j 8 --only slack,electrical`` on the final DEF of that build (7 minutes) passed
 both checks, with setup +0.408 ns and hold +0.104 ns, and asked for the pending slew row to be removed, which it was.
 
+Held loads
+----------
+
+On the layout of a global-route trial (``runs/route_global_congestion.rst``) one net over the bar fed the port buffer
+of ``out_data[5]`` (``load_slew31390``), which the clock tree hook holds. ``insert_buffer`` refuses a held load
+cell, so the stage stopped with an error. Releasing every held cell on the net for the edit, as the stage already
+does for the net, and holding it again let the trial go on. That change is not in ``flow/eco_slew.tcl``, because
+the frozen base's scripts stay as they are, and the base met no held load. It belongs to the next base.
+
+Slew margin after the tree
+--------------------------
+
+The repairs after the clock tree keep 30% of every slew and load limit in hand (``LATE_SLEW_MARGIN``), which was set
+before the routed slew repair existed, because the global route's estimate of long nets reads slew 1.4 to 1.55 times
+low. With the repair after routing, a smaller margin was tried on the netlist with the registered rotation tap
+(``runs/placed_timing.rst``, run I, a trial that is not in the frozen base), from the clock tree on, with
+everything else equal. Figures are the route
+check's, on the database after the slew repair (``make THREADS=4 route-check``).
+
+==========================================  ===============  ===============
+Figure                                      Margin 30%       Margin 15%
+==========================================  ===============  ===============
+setup WNS, slow corner                      +0.553 ns        +0.561 ns
+hold WNS, fast corner                       +0.071 ns        +0.093 ns
+setup WNS, fast corner                      +3.129 ns        +3.251 ns
+nets over 0.675 ns before the slew repair   14               39
+worst slew before the slew repair           1.024 ns         0.817 ns
+worst slew after it, test inputs free       0.683 ns         0.708 ns
+router violations                           0                0
+==========================================  ===============  ===============
+
+The smaller margin gained 8 ps of setup, because the worst paths of this layout (trellis S3 and the traceback) are
+not on nets that the margin buffers. It left the worst slew 0.708 ns, within 0.005 ns of the route check's bar at 95%
+of the limit, and nearly three times the nets for the routed repair. The margin stays at 30%. The setup that the
+second run lost to the margin on the trellis paths (0.727 to 0.126 ns) is not seen on this netlist, whose trellis
+stages were reworked since.
+
 Left open
 ---------
 
