@@ -766,23 +766,153 @@ each 512x32 and 4 mW for each 256x32 (68 mW of macro power, an estimate). The
 3% is this block's share, since the chip grid's own drop adds to it.
 
 Clock tree
-----------
+==========
 
-``core_clk`` enters at the north edge and runs on a trunk to the four unit
-gates, each placed at its unit's centre. The tree is built below the gates.
-``ring_clk`` has its own small tree at the north edge, where the ring node
-sits by the ring pins.
+``core_clk`` and ``ring_clk`` enter on met2 pins near the middle of the north
+edge, at x = 2,106 um and x = 2,122 um. Each clock has a tree of its own, and
+no cell is shared between them. The figures in this section are late
+arrivals of the rising clock edge with the 5% late derate, from the project's
+clock report (``flow/clock_report.tcl``) on revision A's final layout, read
+with the sign-off's own parasitics, as recorded in *Clock structure of the
+frozen base*. Figures on an SRAM clock pin or an SRAM path are estimates,
+because the macros have a typical view only.
 
-The clock tree topology is frozen with the revision A layout, and revision B
-must meet the ``out_*`` budget at 9.615 ns on the same tree. The egress
-registers therefore sit by the east pins on a short branch of their own, and
-their load enable is a data-path multiplexer rather than an inferred clock
-gate, which would put ``out_ready`` into a gate's enable and add latency.
-Because port budgets count from the mean clock arrival at the port registers,
-the latency of that branch does not consume the 4.8 ns budget, and the
-sign-off clocks check keeps the port registers' arrivals close to that mean.
-Revision A's flow also checks ``out_*`` timing at 9.615 ns after the clock tree
-is built, so that a miss is found while the tree can still change.
+Root and trunk
+--------------
+
+The root of ``core_clk`` is a ``buf_12`` at the pin followed by two large
+inverters (``clkbuf_1_0__f_core_clk`` and ``clkbuf_leaf_0_core_clk``), which
+take the clock about 1.1 mm south to the middle of the die. The two engine
+gates hang on the last of them. From there the trunk goes on as a chain of
+buffers. The ingress gate hangs two stages down the chain, the merge gate
+four, and the ungated sinks nine. The ungated sinks, about 120 pins, are the
+reset and handshake synchronizers of ``u_clock_reset`` and the core half of
+the ring node's synchronizers, and the chain delays them to the latency of the
+gated registers. The trunk has 26 cells.
+
+``ring_clk`` has a tree of 41 cells from its pin, with no gate. It reaches
+the 228 ring-domain registers at 1.39 to 1.63 ns at the slow corner, about
+2.3 ns ahead of ``core_clk``.
+
+Unit clock gates
+----------------
+
+The four unit gates (see Clock gating) stand where global placement put them,
+between the units and their SRAMs near the middle of the die, and not at
+their units' centres. From the centres each engine's branch had to run back
+about 2 mm to the burst store SRAMs on the west edge, and the routed insertion
+delay was 0.6 to 1.1 ns longer.
+
+==========  ===============  ==================  ======  ==============  ==============
+Gate        Cell             Origin (um)         Sinks   CLK, GCLK ss    CLK, GCLK ff
+==========  ===============  ==================  ======  ==============  ==============
+forward     ``sdlclkp_4``    2,069, 1,303        9,628   0.768, 1.163    0.301, 0.424
+backward    ``sdlclkp_4``    1,905, 1,025        9,627   0.772, 1.131    0.303, 0.413
+ingress     ``sdlclkp_4``    1,580, 1,175        236     1.549, 1.986    0.600, 0.733
+merge       ``sdlclkp_1``    2,789, 1,240        876     2.247, 2.620    0.863, 0.981
+==========  ===============  ==================  ======  ==============  ==============
+
+Sinks counts the register and SRAM clock pins below each gate. Because the
+gates sit near the root, their enables are captured 1.7 to 3.1 ns at the slow
+corner before the registers that launch them. That is the price of gating high
+in the tree for the idle limit, and the gates' own setup checks still keep
+1.56 to 2.10 ns of slack.
+
+Branches
+--------
+
+Below each gate the flow's tree builder builds the branch with sink
+clustering, a skew aim of 0.3 ns and a slew aim of 0.15 ns at the slow corner.
+The branches hold 1,819 cells, most of them inverters of drive 8 to 16. Each
+branch cell whose loads centre in a trellis or merge region is then put back
+into that region, and the drivers of long branches are enlarged.
+
+SRAM clock pins hang below their unit's gate. Port 0 of the burst store runs on
+the ingress branch and port 1 on the reading engine's branch, the survivor
+SRAMs on their engine's branch and the LLR store on the merge branch. No step
+of the flow balances the SRAM clock pins on their own. Each read port's clock
+pin lands between 0.26 ns before and 0.13 ns after the mean of the registers
+that capture its read data (0.12 ns before to 0.04 ns after at the fast
+corner).
+
+The ingress port registers hang on the ingress branch and the ring port
+registers on ``ring_clk``. The egress registers hang on the merge branch with
+the rest of the merge, not on a branch of their own. Their load enable is a
+data-path multiplexer rather than an inferred clock gate, which would put
+``out_ready`` into a gate's enable and add latency.
+
+Insertion delay
+---------------
+
+=============================  ======  =====================  =====================
+Sinks                          Pins    ss, min to max (ns)    ff, min to max (ns)
+=============================  ======  =====================  =====================
+``core_clk`` registers         20,458  3.364 to 4.383         1.273 to 1.661
+forward trellis registers      6,894   3.535 to 4.383         1.341 to 1.661
+backward trellis registers     6,894   3.364 to 4.321         1.278 to 1.643
+SRAM clock pins                26      3.309 to 3.972         1.216 to 1.486
+ingress port registers         58      3.480 to 3.819         1.299 to 1.405
+egress port registers          104     3.792 to 3.947         1.425 to 1.493
+``ring_clk`` registers         228     1.386 to 1.627         0.541 to 0.636
+ring port registers            18      1.584 to 1.621         0.597 to 0.633
+=============================  ======  =====================  =====================
+
+The mean ``core_clk`` register latency is 3.791 ns at the slow corner and
+1.435 ns at the fast corner. The spread between registers is 1.019 ns and
+0.388 ns, most of it inside the two engine branches. Taken midway between the
+early and late arrivals, as the sign-off measures it, the slow-corner spread
+is 0.970 ns, against the sign-off's 0.972 ns. The worst slew in the tree is
+0.394 ns at the slow corner, on a branch cell's input, and 0.158 ns at a
+register clock pin.
+
+Skew budget
+-----------
+
+The constraints give skew no allowance of its own. The clocks are propagated,
+so every difference between the launch and the capture clock arrival is
+timed as it is. The 0.3 ns setup and 0.05 ns hold uncertainty cover jitter and
+margin. The 5% derates (10% on the SRAMs) add the spread of early and late
+delay on the parts of the two clock paths that are not shared, and the common
+part is given back as reconvergence pessimism.
+
+The trellis stage budget (see Trellis hardware) allows 0.1 ns of clock OCV
+and no latency difference. On revision A's worst setup path
+(``u_engine_fwd.u_trellis.s1_survivor_q[403]`` to ``s2_magnitude_q[62]``) the
+clock takes 0.44 ns in all. The capture clock arrives 0.30 ns before the launch
+clock, and the derates take 0.14 ns more (0.37 ns between the early and late
+capture arrival less 0.23 ns of reconvergence pessimism). Both come out of the
+0.4 ns setup margin that revision A's timing repair keeps. The path has
++0.408 ns at 10 ns and +0.023 ns at 9.615 ns in the sign-off.
+
+Port budgets count from the mean clock arrival at the port registers (see
+Clocks), so the latency of the port branches uses none of the 3.8, 4.8 and
+22 ns budgets. Only a port register's distance from that mean does, and the
+sign-off's clocks check bounds it at 0.5 ns in a design with SRAMs. Revision
+A measures 0.297 ns, which this report places on the earliest ingress
+register.
+
+Hold is checked with 0.05 ns of uncertainty, and a path whose capture clock
+arrives after its launch clock gives up that difference in full. The timing
+repair after the tree inserts hold delay to a margin of 0.15 ns.
+
+Skew on purpose
+---------------
+
+No skew is used on purpose. The flow sets no clock latency on a pin and has no
+useful-skew step, and the builder's skew aim of 0.3 ns is there so that the
+builder does not spend skew on data paths. Where the latency spread falls on
+the setup-critical trellis stages, it mostly works against them. Of the
+trellis paths within 1.0 ns of failing at the slow corner, 80 of 425 have the
+capture clock later than the launch clock, none of them on the two worst
+stages. At the fast corner the same spread is, by estimate, what forces 477
+of the 856 hold buffers. *Clock structure of the frozen base* has the analysis by unit and
+stage, with the gain estimated for a later revision.
+
+The clock tree topology is frozen with revision A's layout, and revision B
+must meet every target on the same tree, the ``out_*`` budget at 9.615 ns
+included. Revision A's flow therefore checks ``out_*`` timing at 9.615 ns
+after the tree is built, so that a miss is found while the tree can still
+change.
 
 
 Revision B

@@ -198,6 +198,15 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,792
      - ``route_slew_repair.rst``
+   * - clock report on revision A's final layout with the sign-off's SPEF
+     - analysis, no change
+     - +0.407
+     - not read
+     - +0.119 (register paths, ``func``)
+     - not run
+     - not run
+     - 113,864
+     - ``clock_structure.rst``
 
 Routed base: partial sign-off
 -----------------------------
