@@ -207,6 +207,33 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - not run
      - 113,864
      - ``clock_structure.rst``
+   * - okara_eq with the release bars, frozen base, files of commit 9e19508
+     - sign-off PASS (release)
+     - +0.408
+     - 0
+     - +0.104
+     - 10 edges (30 after repair)
+     - 0
+     - 113,864
+     - ``signoff_runs.rst``
+   * - okara_eq_b with the release bars on round 1, files of commit 209231b
+     - sign-off PASS (release)
+     - +0.170
+     - 0
+     - +0.104
+     - not rerouted in full
+     - 0
+     - 113,864
+     - ``signoff_runs.rst``
+   * - release run, make signoff from an empty build folder, commit 4fe87dd
+     - both levels PASS (release), every project check passes
+     - +0.408 / +0.170
+     - 0
+     - +0.104
+     - 10 edges (30 after repair)
+     - 0
+     - 113,864
+     - ``signoff_runs.rst``
 
 Routed base: partial sign-off
 -----------------------------

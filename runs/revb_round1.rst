@@ -108,3 +108,12 @@ Unchecked
   have not run on the round.
 - The router warns, as it did in revision A's global route, that switching neighbours may disturb one net ahead of
   set or reset pins (``RSZ-9971`` on ``net49301``). Neither the sign-off nor the project checks noise.
+
+Later runs
+----------
+
+The items above that were unchecked have since run. ``signoff run signoff/okara_eq_b.toml --release`` on this
+round gave SIGNOFF PASS with 31 checks passed, frozen and goals among them (``cells_added`` 0, ``cells_resized`` 11,
+``cells_moved`` 4, so re-placed fill is not counted as added), and the release run of ``make signoff`` rebuilt the
+round exactly and passed it again with every project check, the power ratio (0.91% at 9.615 ns), the clock report
+and the ``out_*`` check included (``runs/signoff_runs.rst``, release runs).

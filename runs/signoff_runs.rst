@@ -289,3 +289,75 @@ ff, -40 C       3.205        0.120      23.381       0.104
 The project's checks that ran on the round are the change count, the supply-wire check, both equivalence proofs and
 the scan shift of its netlist (8 chains, 2,650 shift cycles). The power ratio, the clock report and the port check
 did not run on it.
+
+Release runs on the frozen base
+-------------------------------
+
+``signoff run signoff/okara_eq.toml --release -j 6`` ran on the layout of the fifth run (rebuilt from an empty build
+folder at commit 0c132ab) with the files of commit 9e19508, whose changes since 0c132ab touch neither the design nor
+the flow. It took 57 minutes, most of it in DRC. The release bars add the comparison with ``runs/signoff.csv`` and
+leave out the extra benches, and the row in ``signoff/pending`` did not stop it::
+
+    PASS  record       18 of 18 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  drc          3 of 3 items passed, 3386 s
+    SIGNOFF PASS okara_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/okara_eq_b.toml --release -j 6`` then ran on ECO round 1 of the same build with the files of
+commit 209231b, which adds the whole sign-off of both revisions to ``make signoff``. It took 56 minutes. It is the
+first whole run of revision B with the workload at 9.615 ns::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS okara_eq_b: 31 passed; not applicable: rebuilt, levels, faults
+
+==================================  ======================  ==============================
+Figure                              okara_eq, 10 ns         okara_eq_b, 9.615 ns
+==================================  ======================  ==============================
+setup, func ss / tt / ff (ns)       +0.408 / 2.868 / 3.398  +0.170 / 2.593 / 3.205
+hold, func ss / tt / ff (ns)        +0.496 / 0.232 / 0.120  +0.496 / 0.232 / 0.120
+hold, shift ss / tt / ff (ns)       +0.325 / 0.191 / 0.104  +0.325 / 0.191 / 0.104
+power on the workload (mW)          302.9                   312.2
+static IR drop                      0.080% (1.44 mV)        0.081% (1.46 mV)
+clock skew, port skew (ns)          0.972, 0.297            0.972, 0.297
+clock pin slew at tt (ps)           99.3                    99.3
+mutants caught, all and control     86.7%, 90.0%            86.7%, 90.0%
+lines and branches covered          99.4%, 99.1%            99.4%, 99.1%
+instances resized, moved, added     base                    11, 4, 0
+share of 144,529 counted instances  base                    0.0076% resized, 0.0028% moved
+==================================  ======================  ==============================
+
+Both runs were made on databases that the build of that day had made, the round in a clone, and not by one
+``make signoff`` from an empty folder, which follows below.
+
+Release run
+-----------
+
+``make THREADS=8 signoff SIGNOFF_ARGS=--release`` ran at commit 4fe87dd in a checkout with no local change, from an
+empty build folder. It rebuilt revision A to GDS and its views, signed off ``okara_eq`` with the release bars, ran
+revision A's own checks, ran ECO round 1 on four threads, built revision B's views, signed off ``okara_eq_b`` with the
+release bars and ran revision B's own checks. It took 129 minutes in all, of which the flow to GDS took about
+6 minutes. The rebuilt base equals the frozen one (the same MD5 sum of ``build/flow/eco/eco.def`` and
+``build/flow/final/final.def`` as the fifth run's build), and the rebuilt round equals the round of the runs above
+(the same sum of ``build/eco_b/round1/final.def``), so every figure repeats theirs.
+
+Verdicts::
+
+    SIGNOFF PASS okara_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS okara_eq_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Project checks of revision A: route check pass (setup +0.407 ns, hold +0.119 ns at the fast corner, by the
+sign-off's extraction rules), scan shift pass (8 chains, 2,650 shift cycles), four-state check pass (4,722 core and
+944 ring samples), both equivalence proofs pass, power ratio 0.91% (1.707 mW idle against 186.604 mW), clock report
+written, ``out_*`` at 9.615 ns met (+0.855 ns setup, +0.550 ns hold at ``out_ready``).
+
+Project checks of revision B: change count pass (0 added, 11 resized, 4 moved, 0 removed of
+144,529 counted instances, and 20 new fill cells, which are not counted), supply wires unchanged (75,389 on ``VGND``
+and 77,139 on ``VPWR``), the round's netlist proved equal to the RTL and to revision A's layout netlist, scan shift
+pass (8 chains, 2,650 shift cycles), power ratio 0.91% at 9.615 ns (1.757 mW idle against 194.062 mW), clock report
+written, ``out_*`` met (+0.855 ns setup, +0.550 ns hold at ``out_ready``). The ``make`` target ended with status 0.
+
+This run is Release 1.0.
