@@ -127,9 +127,10 @@ marked planned.
        routing only under a placement blockage, and each macro faces its
        most used bus toward its logic. The 13 macros fit with 60 um
        channels.
-     - floorplan check in CI. The congestion map at global route is not
-       yet drawn, and 10 gcell edges stay over capacity after the full
-       global route
+     - floorplan check in CI, and the congestion map of the global route
+       (``make congestion-image``, ``doc/congestion.png``). Its 10 gcell
+       edges over capacity after the full route lie at the LLR store's west
+       corners and in one cluster of each trellis region, and are open
    * - S1
      - At usual channel gains the metric difference between the survivor and
        its neighbour is in the hundreds, so the 4-bit difference saturates
