@@ -105,6 +105,9 @@ module channel_table #(
 
   // rotation by pi/4, one tap a cycle
   logic [23:0]        rotate_tap;
+  logic               tap_valid;
+  logic [2:0]         tap_index_q;
+  logic [23:0]        tap_q;
   logic               rotate_valid;
   logic [2:0]         rotate_index;
   logic signed [12:0] rotate_difference;
@@ -122,18 +125,24 @@ module channel_table #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tap_valid <= 1'b0;
       rotate_valid <= 1'b0;
       scale_valid <= 1'b0;
     end else begin
-      rotate_valid <= running && count < 4'd7;
+      tap_valid <= running && count < 4'd7;
+      rotate_valid <= tap_valid;
       scale_valid <= rotate_valid;
     end
   end
 
+  // The tap is registered before the adders, because the channel registers are spread over the engine's table
+  // consumers and the tap select alone takes half the cycle to reach them.
   always_ff @(posedge clk) begin
-    rotate_index <= count[2:0];
-    rotate_difference <= 13'(signed'(rotate_tap[11:0])) - 13'(signed'(rotate_tap[23:12]));
-    rotate_sum <= 13'(signed'(rotate_tap[11:0])) + 13'(signed'(rotate_tap[23:12]));
+    tap_index_q <= count[2:0];
+    tap_q <= rotate_tap;
+    rotate_index <= tap_index_q;
+    rotate_difference <= 13'(signed'(tap_q[11:0])) - 13'(signed'(tap_q[23:12]));
+    rotate_sum <= 13'(signed'(tap_q[11:0])) + 13'(signed'(tap_q[23:12]));
     scale_index <= rotate_index;
     scale_difference <= 21'(rotate_difference) * 21'sd181;
     scale_sum <= 21'(rotate_sum) * 21'sd181;
