@@ -43,8 +43,22 @@ set die_width [expr {$aspect * $die_height}]
 
 puts [format "floorplan: cells %.0f um2 after scan, macros %.0f um2, taps %.2f%% of free rows" \
   $cell_area $macro_area [expr {100.0 * $tap_share}]]
-puts [format "floorplan: core %.0f um2 for %.0f%%, die %.2f x %.2f um" \
+puts [format "floorplan: core %.0f um2 for %.0f%% would give a die of %.2f x %.2f um" \
   $core_area [expr {100.0 * $utilization}] $die_width $die_height]
+
+# frozen outline
+# The outline was frozen on the netlist of the specification's "Frozen outline" section, where the sizing above gave
+# this die. Later netlists keep it, since the chip's floorplan holds the block at this size; their utilization is
+# reported, and a netlist that needs more than 57% of the frozen core stops here.
+set die_width 3396.12
+set die_height 2425.80
+set frozen_core [expr {($die_width - 2.0 * $margin_x) * ($die_height - 2.0 * $margin_y)}]
+set frozen_utilization [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / $frozen_core + $tap_share}]
+puts [format "floorplan: frozen die %.2f x %.2f um, core %.0f um2, utilization %.2f%%" \
+  $die_width $die_height $frozen_core [expr {100.0 * $frozen_utilization}]]
+if {$frozen_utilization > 0.57} {
+  error "the netlist needs [format %.1f [expr {100.0 * $frozen_utilization}]]% of the frozen core"
+}
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
