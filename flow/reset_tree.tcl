@@ -202,4 +202,12 @@ foreach {name count} $roots {
   puts "reset: $name reaches [llength $sinks] pins through $levels levels, in place of [llength $buffers] buffers;\
     [join [lmap inst $moved {$inst getName}] {, }] moved to [format {%.0f %.0f} $top_x $top_y]"
 }
-puts "reset: $::reset_new_cells buffers"
+# The later repairs take out buffers that they did not place and chain the net anew: on one placement the release
+# then crossed the die three times through 40 repeaters and missed recovery by 0.38 ns. Held, the tree's buffers
+# stay where they are built, and repairs may still buffer the tree's nets.
+foreach inst [$block getInsts] {
+  if {[string match reset_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "reset: $::reset_new_cells buffers, held"
