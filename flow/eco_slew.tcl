@@ -46,11 +46,73 @@ proc slow_nets {threshold} {
 extract_slow
 set limit [sta::max_slew_check_limit]
 set threshold [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-set nets [slow_nets $threshold]
-puts "eco: [dict size $nets] nets over [format %.3f $threshold] ns, worst slew\
-  [format %.4f [expr {$limit - [sta::max_slew_check_slack]}]] ns"
+# SRAM read pins
+# The SRAM views limit the load of their outputs (27.56 fF), and the repairs before routing see only the estimate: on
+# one trial layout a read pin drove 63 fF of routed wire. Each SRAM output whose net holds more than the limit less the
+# margin gets a buffer next to the pin, so that the pin drives only a short stub.
+proc sram_load_limit {} {
+  set least Inf
+  foreach lib $::env(SLOW_LIBS) {
+    if {![string match *sram* [file tail $lib]]} continue
+    set file [open $lib]
+    foreach value [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} [read $file]] {
+      if {[string is double -strict $value]} {
+        set least [expr {min($least, $value)}]
+      }
+    }
+    close $file
+  }
+  if {$least == Inf} {
+    error "no max_capacitance in the SRAM views"
+  }
+  return $least
+}
 
-if {[dict size $nets]} {
+proc sram_heavy_nets {threshold} {
+  set heavy [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set load [get_property [get_nets [$net getName]] capacitance]
+      if {$load > $threshold} {
+        dict set heavy [$net getName] $load
+      }
+    }
+  }
+  return $heavy
+}
+
+set load_limit [sram_load_limit]
+set load_threshold [expr {$load_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+
+# nets to repair: those over the slew bar and the SRAM outputs over the load bar
+proc repair_nets {} {
+  global threshold limit load_threshold heavy
+  set nets [slow_nets $threshold]
+  puts "eco: [dict size $nets] nets over [format %.3f $threshold] ns, worst slew\
+    [format %.4f [expr {$limit - [sta::max_slew_check_slack]}]] ns"
+
+  set heavy [sram_heavy_nets $load_threshold]
+  puts "eco: [dict size $heavy] SRAM outputs over [format %.5f $load_threshold] pF of load"
+  dict for {name load} $heavy {
+    puts "eco: $name, [format %.5f $load] pF on an SRAM output"
+    if {![dict exists $nets $name]} {
+      dict set nets $name 0.0
+    }
+  }
+  return $nets
+}
+
+# A net far over the bar can stay over it with one buffer, so the repair runs again on what is left, up to three
+# passes.
+set routed 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set nets [repair_nets]
+  if {![dict size $nets]} {
+    break
+  }
   set block [ord::get_db_block]
   global_route -start_incremental
   remove_fillers
@@ -89,13 +151,25 @@ if {[dict size $nets]} {
       }
     }
     set dbu [$block getDbUnitsPerMicron]
-    set x [expr {([lindex $driver 0] + $sum_x / [llength $loads]) / 2.0 / $dbu}]
-    set y [expr {([lindex $driver 1] + $sum_y / [llength $loads]) / 2.0 / $dbu}]
-    # port nets are held so that the port buffers stay, and are held again after the edit
+    # halfway for slew, a tenth of the way for an SRAM output's load
+    set share [expr {[dict exists $heavy $name] ? 0.1 : 0.5}]
+    set x [expr {([lindex $driver 0] + $share * ($sum_x / [llength $loads] - [lindex $driver 0])) / $dbu}]
+    set y [expr {([lindex $driver 1] + $share * ($sum_y / [llength $loads] - [lindex $driver 1])) / $dbu}]
+    # port nets and port buffers are held so that the port buffers stay, and are held again after the edit
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
+    set held_cells {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isDoNotTouch]} {
+        lappend held_cells [$iterm getInst]
+        [$iterm getInst] setDoNotTouch 0
+      }
+    }
     set buffer [insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $loads -location [list $x $y] \
       -buffer_name eco_slew -net_name eco_slew]
+    foreach inst $held_cells {
+      $inst setDoNotTouch 1
+    }
     if {$held} {
       foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
@@ -131,8 +205,11 @@ if {[dict size $nets]} {
 
   extract_slow
   puts "eco: after the repair, worst slew [format %.4f [expr {$limit - [sta::max_slew_check_slack]}]] ns,\
-    [dict size [slow_nets $threshold]] nets over [format %.3f $threshold] ns"
-} else {
+    [dict size [slow_nets $threshold]] nets over [format %.3f $threshold] ns,\
+    [dict size [sram_heavy_nets $load_threshold]] SRAM outputs over [format %.5f $load_threshold] pF"
+  set routed 1
+}
+if {!$routed} {
   file copy -force $::env(ROUTE_DRC_FILE) $::env(DRC_FILE)
 }
 
