@@ -77,6 +77,10 @@ export SKIP_ANTENNA_REPAIR = 1
 export ECO_SLEW_MARGIN = 10
 export ECO_BUFFER = sky130_fd_sc_hd__buf_8
 export ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+# Hold is then timed on the routed database in each mode at the typical, fast and slow corners, one a session as
+# sign-off times them, and endpoints under this margin in ns get delay. The margin covers the 20 ps by which the
+# flow's extraction and sign-off's may differ (runs/timing_correlation.rst).
+export ECO_HOLD_MARGIN = 0.03
 
 # finishing
 # the flow's own drop report, on the grid's net names
