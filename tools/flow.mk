@@ -262,15 +262,57 @@ ECO_SETTINGS = $(shell sed -n "s/^export \(ECO_[A-Z_]*\) = \(.*\)/\1='\2'/p" flo
 $(ECO_DIR)/inputs.sha: FORCE $(ROUTE_DIR)/inputs.sha
 	$(call settings_before,finishing)
 	$(call content_stamp,$(TOOL_VERSIONS),$(ROUTE_DIR)/inputs.sha $(@D)/settings.mk flow/eco_slew.tcl \
-	  flow/region_members.tcl $(SDC_FILE))
+	  flow/eco_hold.tcl flow/signoff_extraction.tcl flow/region_members.tcl $(SDC_FILE))
+
+# Hold on the routed database, in one session for each mode and corner, shift mode first, on parasitics extracted as
+# sign-off extracts them. A session that repairs writes a new database, which the next sessions extract again. After
+# any repair every mode and corner is timed once more, and an endpoint under 0 stops the stage.
+ECO_HOLD_LIB_typical = $(TYPICAL_LIB)
+ECO_HOLD_LIB_fast = $(FAST_LIB)
+ECO_HOLD_LIB_slow = $(SLOW_LIB)
+ECO_HOLD_RULES_typical := nom
+ECO_HOLD_RULES_fast := min
+ECO_HOLD_RULES_slow := max
+ECO_HOLD = \
+	current=$(1)/slew.odb; version=0; rm -f $(1)/hold_v*; : > $(1)/hold.log; \
+	for pass in repair check; do \
+	  [ $$pass = check ] && [ $$version = 0 ] && break; \
+	  for mode in shift func; do for corner in typical fast slow; do \
+	    case $$corner in \
+	      typical) lib=$(ECO_HOLD_LIB_typical); rules=$(ECO_HOLD_RULES_typical);; \
+	      fast) lib=$(ECO_HOLD_LIB_fast); rules=$(ECO_HOLD_RULES_fast);; \
+	      slow) lib=$(ECO_HOLD_LIB_slow); rules=$(ECO_HOLD_RULES_slow);; \
+	    esac; \
+	    spef=$(1)/hold_v$${version}_$$corner.spef; \
+	    if [ ! -f $$spef ]; then \
+	      [ -f $(1)/hold_v$$version.def ] || $(call ODB_TO_DEF,$$current,$(1)/hold_v$$version.def) >> $(1)/hold.log 2>&1 \
+	        || exit 1; \
+	      LEF_FILES='$(EXTRACTION_LEFS)' DEF_FILE=$(1)/hold_v$$version.def SPEF_FILE=$$spef \
+	        EXTRACTION_RULES=$(call RCX_RULES,$$rules) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
+	        flow/signoff_extraction.tcl >> $(1)/hold.log 2>&1 || { tail -20 $(1)/hold.log; exit 1; }; \
+	    fi; \
+	    rm -f $(1)/hold_next.odb; \
+	    $(ECO_SETTINGS) CORNER=$$corner HOLD_MODE=$$mode HOLD_PASS=$$pass LIBS="$$lib $(SRAM_LIBS)" \
+	      ODB_FILE=$$current SPEF_FILE=$$spef OUT_ODB=$(1)/hold_next.odb SDC_FILE=$(SDC_FILE) \
+	      DRC_FILE=$(1)/drc.rpt DONT_USE='$(LATE_DONT_USE)' PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	      $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco_hold.tcl >> $(1)/hold.log 2>&1 \
+	      || { tail -40 $(1)/hold.log; exit 1; }; \
+	    if [ -f $(1)/hold_next.odb ]; then \
+	      version=$$((version + 1)); mv $(1)/hold_next.odb $(1)/hold_v$$version.odb; current=$(1)/hold_v$$version.odb; \
+	    fi; \
+	  done; done; \
+	done; \
+	grep '^eco hold:' $(1)/hold.log; \
+	cp $$current $(1)/eco.odb; rm -f $(1)/hold_v*.def $(1)/hold_v*.spef
 
 $(ECO_DIR)/eco.def: $(ECO_DIR)/inputs.sha $(ROUTE_DIR)/route.def
-	$(ECO_SETTINGS) ODB_FILE=$(ROUTE_DIR)/route.odb OUT_ODB=$(@D)/eco.odb SDC_FILE=$(SDC_FILE) \
+	$(ECO_SETTINGS) ODB_FILE=$(ROUTE_DIR)/route.odb OUT_ODB=$(@D)/slew.odb SDC_FILE=$(SDC_FILE) \
 	  SLOW_LIBS='$(SLOW_LIB) $(SRAM_LIBS)' EXTRACTION_RULES=$(call RCX_RULES,max) SPEF_FILE=$(@D)/eco_slow.spef \
 	  ROUTE_DRC_FILE=$(ROUTE_DIR)/drc.rpt DRC_FILE=$(@D)/drc.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco_slew.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -40 $(@D)/eco.log; exit 1; }
 	grep '^eco:' $(@D)/eco.log
+	$(call ECO_HOLD,$(@D))
 	cp $(ROUTE_DIR)/route.sdc $(@D)/eco.sdc
 	$(call ODB_TO_DEF,$(@D)/eco.odb,$@) > $(@D)/def.log 2>&1
 
