@@ -43,7 +43,10 @@ export CORE_ASPECT_RATIO = 0.714
 # Pins are placed with the floorplan, so the placer's pass without pins is skipped, and the chains are stitched after
 # the placement with pins. The same hook builds the reset trees.
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
-export PLACE_DENSITY = 0.55
+# The timing-driven placer packs the setup-critical trellis logic up to the target density, and the repairs after it
+# add their buffers and larger cells there. With 0.55 the forward trellis region's densest cluster left 14 gcell edges
+# over after global routing, and 9 with 0.52, on the same netlist and floorplan (runs/route_global_congestion.rst).
+export PLACE_DENSITY = 0.52
 # Cells that lie in a region join its group before legalizing, and the nets that legalizing stretched are repaired
 # after it.
 export PRE_DETAIL_PLACE_TCL = flow/region_members.tcl

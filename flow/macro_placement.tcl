@@ -142,6 +142,12 @@ set x [snap_x [expr {$::core_x1 - $::channel - [width_of $llr_store]}] -1]
 set y [snap_y [expr {($::core_y0 + $::core_y1 - [height_of $llr_store]) / 2.0}] [height_of $llr_store] -1]
 place_sram $llr_store $x $y R0
 
+# The store's read bus leaves its top edge and its port 0 leaves its west edge and the west end of its bottom edge.
+# Both turn west to the merge region round the store's west corners, where the egress, scan, reset and clock nets
+# between the merge region and the east edge pass as well, and global routing overflowed there on every placement
+# with the 60 um channel. The store's channels on the west, north and south are wider.
+set ::llr_channel 90.0
+
 # keep-outs
 # a channel on every side of every macro; where it meets the core edge it carries routing only,
 # elsewhere a soft blockage keeps the global placer out and lets repair buffers in
@@ -157,15 +163,16 @@ proc blockage {x0 y0 x1 y1 soft} {
 
 set edge_reach [expr {2.0 * $::channel}]
 foreach inst [macros_matching *] {
+  set macro_channel [expr {$inst eq $llr_store ? $::llr_channel : $::channel}]
   set box [$inst getBBox]
   set x0 [um [$box xMin]]
   set y0 [um [$box yMin]]
   set x1 [um [$box xMax]]
   set y1 [um [$box yMax]]
-  set south [expr {$y0 - $::core_y0 <= $edge_reach ? $::core_y0 : max($::core_y0, $y0 - $::channel)}]
-  set north [expr {$::core_y1 - $y1 <= $edge_reach ? $::core_y1 : min($::core_y1, $y1 + $::channel)}]
-  set west [expr {$x0 - $::core_x0 <= $edge_reach ? $::core_x0 : max($::core_x0, $x0 - $::channel)}]
-  set east [expr {$::core_x1 - $x1 <= $edge_reach ? $::core_x1 : min($::core_x1, $x1 + $::channel)}]
+  set south [expr {$y0 - $::core_y0 <= $edge_reach ? $::core_y0 : max($::core_y0, $y0 - $macro_channel)}]
+  set north [expr {$::core_y1 - $y1 <= $edge_reach ? $::core_y1 : min($::core_y1, $y1 + $macro_channel)}]
+  set west [expr {$x0 - $::core_x0 <= $edge_reach ? $::core_x0 : max($::core_x0, $x0 - $macro_channel)}]
+  set east [expr {$::core_x1 - $x1 <= $edge_reach ? $::core_x1 : min($::core_x1, $x1 + $macro_channel)}]
   blockage $west $south $x0 $north [expr {$west > $::core_x0}]
   blockage $x1 $south $east $north [expr {$east < $::core_x1}]
   blockage $x0 $south $x1 $y0 [expr {$south > $::core_y0}]
@@ -259,8 +266,8 @@ proc unit_cells {prefix} {
 }
 
 set llr_box [$llr_store getBBox]
-set llr_south [expr {[um [$llr_box yMin]] - $::channel}]
-set llr_north [expr {[um [$llr_box yMax]] + $::channel}]
+set llr_south [expr {[um [$llr_box yMin]] - $::llr_channel}]
+set llr_north [expr {[um [$llr_box yMax]] + $::llr_channel}]
 foreach engine {fwd bwd} {
   set region [odb::dbRegion_create $block trellis_$engine]
   $region setRegionType INCLUSIVE
@@ -304,7 +311,7 @@ foreach inst $cells {
   $group addInst $inst
   set area [expr {$area + [width_of $inst] * [height_of $inst]}]
 }
-set x1 [expr {[um [$llr_box xMin]] - $::channel}]
+set x1 [expr {[um [$llr_box xMin]] - $::llr_channel}]
 set x0 [expr {$x1 - $area / 0.50 / ($llr_north - $llr_south)}]
 odb::dbBox_create $region [dbu $x0] [dbu $llr_south] [dbu $x1] [dbu $llr_north]
 puts [format "region merge %.1f %.1f %.1f %.1f holds %d cells of %.0f um2 at 50%%" \
