@@ -100,6 +100,10 @@ proc serpentine {flops upward} {
   return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
+proc is_first_stage {flop} {
+  return [string match */stage1_q* [string map {. /} [[lindex $flop 0] getName]]]
+}
+
 proc can_end_chain {flop} {
   set inst [lindex $flop 0]
   set net [[$inst findITerm Q] getNet]
@@ -159,6 +163,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     error "no flop of chain $chain can end it"
   }
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+  # A synchronizer's first stage may feed its second stage alone, so it may not stand last before a change of clock
+  # domain either, where the lockup latch would take its output too (the crossing check failed on one placement). Such
+  # a stage trades places with the nearest flop before it in the same run of its domain.
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    set flop [lindex $order $index]
+    if {![is_first_stage $flop] || [lindex $order $index+1 3] eq [lindex $flop 3]} {
+      continue
+    }
+    set swap -1
+    for {set other [expr {$index - 1}]} {$other >= 0 && [lindex $order $other 3] eq [lindex $flop 3]} {incr other -1} {
+      if {![is_first_stage [lindex $order $other]]} {
+        set swap $other
+        break
+      }
+    }
+    if {$swap < 0} {
+      error "chain $chain: [[lindex $flop 0] getName] ends a run of its clock domain, and no flop of that run can take its place"
+    }
+    set other_flop [lindex $order $swap]
+    set order [lreplace [lreplace $order $swap $swap $flop] $index $index $other_flop]
+    puts "scan: chain $chain: [[lindex $flop 0] getName] moved ahead of [[lindex $other_flop 0] getName], off a domain change"
+  }
   lappend orders $order
 }
 
