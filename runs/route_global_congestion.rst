@@ -3,9 +3,12 @@ Global route: congestion at the trellis clusters and the LLR store
 
 Revision B's ECO rounds reroute the base database incrementally, so every global route ahead of detailed routing
 should end without overflow: the full route and each incremental update inside the global-route stage (after
-repair_design, after repair_timing and after the last recovery). Every run below left some gcell edges one track
-over the reserved capacity, each with free tracks left, and detailed routing cleared them every time with no
-violation. The overflow is not zero on any layout that was kept, so this item is open.
+repair_design, after repair_timing and after the last recovery). Every run below left some gcell edges one track over
+the reserved capacity, each with free tracks left, and detailed routing cleared them every time with no violation. The
+second base (run 10, commit 979146e) cleared the LLR store's corners, and its global route left 12 edges after the
+full route and 5 after the last update, all of them but one after the full route in the forward trellis region's
+densest cluster (x 2,500 to 2,700 um, y 2,100 to 2,300 um), against 10 and 30 in the first base. The overflow is not
+zero, so this item is open.
 
 Congestion map
 --------------
@@ -14,13 +17,14 @@ Congestion map
 against the reserved capacity in each 6.9 um gcell (blue low, yellow at about the capacity, red above), the SRAMs in
 grey, the three placement regions outlined in white, and in magenta every gcell that the router reported over after
 the full route or after an incremental update. The guides overlap within a net, so the picture reads higher than
-the router's own usage and serves to locate congestion, not to count it. The committed picture is of the frozen base
-(run 0 below, commit 0c132ab).
+the router's own usage and serves to locate congestion, not to count it. The committed picture is of the second
+base (run 10 below, commit 979146e); the picture of the first base (run 0) is in the history at commit b3b66cc.
 
 Where
 -----
 
-Two places recur in every run, the base included.
+Two places recurred in every run up to run 5, the first base included. The second (the LLR store's corners) is gone
+from runs 6 to 9, which have the store's wider channels.
 
 * One cluster in each trellis region, near its outer edge (forward x 2,500 to 2,700 um and y 2,100 to 2,300 um,
   backward the mirror image in the south, where the base also overflows in the 60 um strip along the core edge).
@@ -50,6 +54,12 @@ Run  Netlist and settings                                Full  Design  Timing  L
 2    1 with a target density of 0.52                     1     2       6       3     +0.414    +0.127    not read
 3    2 on the netlist with the registered rotation tap   25    12      3       3     +0.656    +0.067    1.396
 4    0 on the netlist with the registered rotation tap   23    20      14      14    +0.553    +0.071    0.683
+5    4 in the frozen outline, as the second base has it  27    17      82      9     -0.382    +0.121    0.680
+6    5 with the LLR store's channels at 90 um            16    14      14      14    not read  not read  not read
+7    6 with a target density of 0.52                     17    11      9       9     +0.789    +0.108    0.761
+8    7 with three slew repair passes                     17    11      9       9     +0.789    +0.108    0.678
+9    8 with placement's route target at 90%              12    13      8       8     not read  not read  1.083
+10   8 with the scan stitch fix (second base)            12    9       5       5     +0.336    +0.124    0.687
 ===  ==================================================  ====  ======  ======  ====  ========  ========  ===========
 
 The met3 reserve of 10% takes exactly one of its ten tracks in a gcell, and met3 carries no cell pins, so it served
@@ -64,10 +74,46 @@ nets that pass over the LLR store, whose buffers legalizing moved off the store.
 over from one placement to the next, and they were not kept. Run 4 has the base's settings on the trial netlist.
 The frozen base keeps its settings and its overflow.
 
-Not done
---------
+Runs 5 to 9 build the second base: the registered rotation tap, the frozen outline kept by the floorplan whatever
+the netlist's area, the reset trees' buffers held, the routed slew repair with SRAM load and up to three passes, and
+the routed hold stage. Run 5 has the first base's placement settings. Its die is the frozen one, 0.1 um lower than the
+one that the sizing rule gave run 4's identical netlist, and the placement came out different: 9 edges over after the
+last update, all of them at the LLR store's west corners, and a setup miss of 0.382 ns on the core reset's recovery,
+whose tree the later repairs had taken apart and chained across the die (the held reset buffers of the second base
+cure it).
 
-The overflow is not zero. Capping density over the trellis clusters (a partial placement blockage), keeping the
-repairs after the tree out of those clusters, and widening the ends of the LLR store's west channel were not tried.
-The antenna repair and the slew repair's incremental route print no overflow figure, so their overflow is not
-measured. No sign-off was run on the layouts of runs 1 to 3.
+Run 6 widens the LLR store's channels on its west, north and south sides from 60 to 90 um, so that the buses that
+turn round its west corners have 30 um more of free rows, and the merge and trellis regions start 30 um further from
+the store. No edge at the store's corners was over after any route from then on. The stage stopped in the routed
+hold stage's first repair, on a cell that the repair itself had removed, which the stage's script then mended, so its
+slacks were not read. Run 7 lowers the target density to 0.52, which the earlier run 2 had
+tried: the densest cluster of the forward trellis region kept 9 edges over after the last update, against 14 in
+run 6. Its route check failed on one net whose slew was still 0.78 ns after the slew repair's one buffer. Run 8 is
+run 7 with the slew repair running again on what is left, up to three passes. It passed the route check, and at
+THREADS=8 it gave the same figures as at 6. Its first whole sign-off failed the crossing check: the scan stitch had put
+a reset synchronizer's first stage last before a change of clock domain, where the lockup latch took its output. Run
+10 is run 8 with the stitch fixed (commit 979146e). The new chains changed the placement after stitching, and with it
+the clusters: 12 edges after the full route (10 of them vertical, 11 in the forward cluster) and 5 after the last
+update (4 horizontal, all in the forward cluster).
+Its setup at the slow corner is +0.336 ns, where run 8 had +0.789 ns, which is the spread between placements that the
+timing records describe. The routed hold stage repaired one endpoint on it (shift mode at the typical corner, -0.102 ns
+on a scan input, to +0.227 ns after 27 cells and 49 rerouted nets) and every mode and corner then passed its check. Run
+10 is the second base.
+
+Two more attempts at the forward cluster were made on run 8's netlist and outline:
+
+* Run 9 asks the placer to aim its route estimate at 90% of the capacity (``-routability_target_rc_metric 0.9``),
+  since the repairs after placement add about 3,000 buffers and resize some 12,000 cells, most of them in that
+  cluster. The overflow went to 8 edges after the last update, but 77 nets were over the slew bar after routing,
+  most of them clock nets of the trellis regions (up to 0.975 ns), and two stayed at 1.08 ns after three passes of
+  the slew repair. It was not kept.
+* The global route of run 8's clock-tree database with 100 congestion rounds, not 30, in a scratch session: the
+  router stopped after round 26 with 11 edges over, as it does with 30, so more rounds do not remove the last edges.
+
+So the LLR store's corners were cured at their cause, and the forward trellis cluster is left. It is the part of the
+trellis where the add-compare-select stages and the branch-metric tables meet: the timing-driven placer packs it to the
+target density, and its edges over are horizontal, where the cells' own pins take met1. A lower density (runs 2 and 7),
+a routing target for the placer (run 9) and more router rounds did not clear it; a partial placement blockage over the
+cluster and keeping the repairs after the tree out of it were not tried. The antenna repair and the slew repair's
+incremental routes print no overflow figure, so their overflow is not measured. No sign-off was run on the layouts of
+runs 1 to 7 and 9; run 8's ran until its crossing check failed.
