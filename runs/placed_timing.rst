@@ -116,7 +116,9 @@ Runs behind the figures
 -----------------------
 
 Each run is ``make place THREADS=4`` in a folder of its own. Runs C to G used intermediate states of the trellis RTL
-and of the synthesis script, which were not committed, so only A and H can be rebuilt.
+and of the synthesis script, which were not committed, so only A, H and J can be rebuilt. Run J is ``make THREADS=8
+placed-slack`` at commit c44c4ae; its worst ``core_clk`` endpoint has +0.307 ns (forward channel table,
+``scale_difference``).
 
 ===  ===============================================================================  ========  ========  =========
 Run  Netlist and flow                                                                 Cells     WNS (ns)  TNS (ns)
@@ -129,7 +131,8 @@ E    D with S3 reworked, SRAMs flipped and regrouped                            
 F    E without ``fa`` and ``ha`` cells                                                109,777   0.000     0.000
 G    F with the group terms a cycle ahead and without ``fah`` cells                   113,864   -1.582    -44.726
 H    G with the merge region (the layout above)                                       113,864   -0.066    -0.069
-I    H with the rotation tap registered (trial, not in the base)                      113,792   0.000     0.000
+I    H with the rotation tap registered (trial at the time)                           113,792   0.000     0.000
+J    I in the frozen outline, LLR store channels 90 um, density 0.52 (second base)     113,792   0.000     0.000
 ===  ===============================================================================  ========  ========  =========
 
 G and H share one netlist, yet the S3 slack was 0.234 ns in G and 0.753 ns in H. Placement moves a stage by up to
@@ -181,8 +184,8 @@ kept.
 A trial netlist registers the selected tap (``tap_q``) and starts the rotation from that register, one cycle later.
 The write of the last rotated tap moves from count 9 to count 10 of the 13-cycle table sequence, so ``ready`` and
 every port are unchanged. The unit testbench ``tb/unit/channel_table_tb`` passes with the change and fails with its
-corrupted vectors. Run I is that netlist, placed with the flow of run H. The change is not in the RTL, because the
-base was frozen at commit 0c132ab before the trial and revision B is built on it.
+corrupted vectors. Run I is that netlist, placed with the flow of run H. The change went into the RTL at commit
+a1c74d2, with the second base (run J below), once the flow had the two fixes that this trial called for.
 
 =====================================  ==========  ==========
 Endpoint group at placement            Run H       Run I
@@ -217,15 +220,24 @@ first flop of chain 2, whose clock arrives 1.5 ns after the ring clock that time
 that repair and -0.141 ns at the routed typical corner, which the repair does not time. The SRAM read pin drives a wire that placement stretched
 to its far load. Both are flow weaknesses that the frozen base escapes by its placement, and both would need a fix
 (shift-mode hold repair after routing at all three corners, and a load limit on the SRAM read pins after routing)
-before the tap register can go into a later base. The ``placed_setup_slack`` row therefore stays in
-``signoff/pending``.
+before the tap register can go into a later base.
+
+Second base
+-----------
+
+The second base (commit 5497258) has the tap register, and the flow now has both fixes: the routed hold stage
+(``flow/eco_hold.tcl``) times hold on the routed database in each mode at the typical, fast and slow corners, one a
+session on sign-off's extraction, and repairs endpoints under 0.03 ns, and the routed slew repair
+(``flow/eco_slew.tcl``) buffers each SRAM output whose routed load is over 90% of its 27.56 fF limit. Its placement
+(run J, ``make THREADS=8 placed-slack`` at commit c44c4ae) has no failing endpoint at the slow corner, so the
+``placed_setup_slack`` row left ``signoff/pending``. On its routed database the hold stage found every endpoint over
+the margin in both modes at the three corners (shift mode: typical +0.203 ns, fast +0.108 ns, slow +0.407 ns), and the
+slew repair found no SRAM output over the bar. The route check gave +0.789 ns of setup at the slow corner and +0.108 ns
+of hold at the fast one.
 
 Still open
 ----------
 
-- In the frozen base (run H) ``rotate_sum[12]`` and ``[11]`` of the backward channel table still fail at placement by
-  up to 66 ps (``placed_setup_slack`` in ``signoff/pending``). The routed base meets them with 0.48 ns to spare. The
-  fix of run I waits for the two flow fixes above.
 - The traceback has 0.134 ns of slack, short of the 0.485 ns that revision B needs. Its path runs from
   ``tag_slot`` through the selection of survivor read data held beside four memories.
 - S1 holds the budget by 76 ps, less than the variation between placements.
@@ -233,7 +245,8 @@ Still open
 - The clock tree stage legalizes cells again. Unless it runs ``flow/region_members.tcl`` first, it moves cells out of
   the regions as described above.
 - ``flow/reset_tree.tcl``, ``flow/region_members.tcl`` and ``flow/place_repair.tcl`` are not yet among the inputs
-  that decide whether ``make`` places again, so an edit of them alone leaves an old placement.
+  that decide whether ``make`` places again, so an edit of them alone leaves an old placement. Every figure of the
+  second base comes from a build folder that started empty.
 
 Unchecked
 ---------

@@ -77,8 +77,18 @@ Held loads
 On the layout of a global-route trial (``runs/route_global_congestion.rst``) one net over the bar fed the port buffer
 of ``out_data[5]`` (``load_slew31390``), which the clock tree hook holds. ``insert_buffer`` refuses a held load
 cell, so the stage stopped with an error. Releasing every held cell on the net for the edit, as the stage already
-does for the net, and holding it again let the trial go on. That change is not in ``flow/eco_slew.tcl``, because
-the frozen base's scripts stay as they are, and the base met no held load. It belongs to the next base.
+does for the net, and holding it again let the trial go on. The first base met no held load and kept its script; the
+change is in ``flow/eco_slew.tcl`` since commit 27a2957, with the second base.
+
+Second base
+-----------
+
+The second base's slew repair (commit 27a2957) also buffers each SRAM output whose routed load is over its
+27.56 fF limit less the margin, with the buffer a tenth of the way from the pin to its loads, and it runs again on
+what is left, up to three passes. One trial placement (``runs/route_global_congestion.rst``, run 7) left a net at
+0.78 ns after its one buffer; the second pass took it under the bar. On the second base (run 10 there) the first
+pass buffered 20 nets, the worst at 0.780 ns, the second found none over the bar, and no SRAM output was over its
+bar in either.
 
 Slew margin after the tree
 --------------------------
