@@ -234,6 +234,60 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,864
      - ``signoff_runs.rst``
+   * - second base, frozen outline, reset trees held, routed hold stage (run 5 of the congestion record)
+     - route check FAIL (reset recovery -0.382 ns)
+     - -0.382
+     - -4.925
+     - +0.121
+     - 27 edges (9 after repair)
+     - 0
+     - 113,792
+     - ``route_global_congestion.rst``
+   * - run 5 with the LLR store's channels at 90 um
+     - routed hold stage stopped on its own script
+     - not read
+     - not read
+     - not read
+     - 16 edges (14 after repair)
+     - not read
+     - 113,792
+     - ``route_global_congestion.rst``
+   * - run 6 with a target density of 0.52
+     - route check FAIL (slew 0.761 ns)
+     - +0.789
+     - 0
+     - +0.108
+     - 17 edges (9 after repair)
+     - 0
+     - 113,792
+     - ``route_global_congestion.rst``
+   * - run 7 with three slew repair passes, commit c44c4ae at THREADS=8 (crossing check failed in sign-off)
+     - route check pass
+     - +0.789
+     - 0
+     - +0.108
+     - 17 edges (9 after repair)
+     - 0
+     - 113,792
+     - ``route_global_congestion.rst``
+   * - trial: second base with placement's route target at 90%
+     - slew repair left 2 nets at 1.08 ns
+     - not read
+     - not read
+     - not read
+     - 12 edges (8 after repair)
+     - not read
+     - 113,792
+     - ``route_global_congestion.rst``
+   * - run 8 with the scan stitch fix: second base, make signoff --record at commit 979146e
+     - both levels PASS (record), every project check passes
+     - +0.338 / +0.136
+     - 0
+     - +0.125
+     - 12 edges (5 after repair)
+     - 0
+     - 113,792
+     - ``signoff_runs.rst``
 
 Routed base: partial sign-off
 -----------------------------

@@ -54,3 +54,43 @@ Unchecked
 
 The run left out every check but timing. The SRAM paths are estimates, since the macros have a typical view only. The
 near-critical list stops at 0.15 ns, which is the margin that the first ECO round repairs to.
+
+Second base
+-----------
+
+``make signoff`` at commit 979146e runs the same command on the second base's final layout before its ECO round
+(``make eco-b-base-timing``, into ``build/signoff_b_timing``). Every timing check it ran passed::
+
+    figures: period_ns=9.615 setup_slack_ns=0.10669 hold_slack_ns=0.12465 timed_endpoints=86419 exceptions=9 excepted_endpoints=164 max_delays_ns=9.615
+
+===============================  =====================  =====================
+Sign-off item                    Worst slack (ns)       Failing endpoints
+===============================  =====================  =====================
+setup, func, ss                  +0.107                 0 (TNS 0)
+setup, func, tt                  +2.537                 0
+setup, func, ff                  +3.080                 0
+hold, func, ss                   +0.474                 0
+hold, func, tt                   +0.227                 0
+hold, func, ff                   +0.125                 0
+recovery, func, ss               +2.702                 0
+===============================  =====================  =====================
+
+No endpoint fails at 9.615 ns, so the failing set by class is empty. The worst setup path at the slow corner is a
+port path: ``scan_in[5]`` into the scan input of the first flop of chain 5
+(``u_engine_bwd.u_trellis.s3_candidate[202]``), whose input delay is 40% of the period in the functional mode. The
+ECO session's own timer, on the same SPEF, puts it at +0.130 ns, 23 ps above the sign-off, and lists it as the only
+endpoint under 0.15 ns (``build/eco_b/round1/endpoints_base.rpt``):
+
+============================================  =========  ===================  ============================
+Class                                         Endpoints  Worst slack (ns)     Example endpoint
+============================================  =========  ===================  ============================
+ports (scan input in the functional mode)     1          +0.130 (round)       ``u_engine_bwd.u_trellis.s3_candidate[202]/SCD``
+trellis stages                                0          \-                   \-
+SRAM read                                     0          \-                   \-
+traceback                                     0          \-                   \-
+channel table                                 0          \-                   \-
+============================================  =========  ===================  ============================
+
+The register-to-register paths keep more: by the clock report on the sign-off's SPEF at 10 ns, the worst is
++0.548 ns (forward trellis S3 into ``sv_diff``), about +0.16 ns at 9.615 ns. The first base had +0.023 ns at 9.615 ns
+on trellis stage S1 to S2.

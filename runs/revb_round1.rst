@@ -117,3 +117,33 @@ round gave SIGNOFF PASS with 31 checks passed, frozen and goals among them (``ce
 ``cells_moved`` 4, so re-placed fill is not counted as added), and the release run of ``make signoff`` rebuilt the
 round exactly and passed it again with every project check, the power ratio (0.91% at 9.615 ns), the clock report
 and the ``out_*`` check included (``runs/signoff_runs.rst``, release runs).
+
+Round 1 on the second base
+--------------------------
+
+``make signoff`` at commit 979146e ran the same script, ``eco/round1_setup.tcl`` on four threads, on the second base
+(``runs/revb_base_timing.rst``, second base). The base had no endpoint under 0 at 9.615 ns and one under the round's
+0.15 ns margin, the scan input path into ``u_engine_bwd.u_trellis.s3_candidate[202]``. The round's log::
+
+    round: base at 9.615 ns
+    round: slow setup wns 0.130 tns 0.000 hold wns 0.474
+    round: after setup repair
+    round: slow setup wns 0.160 tns 0.000 hold wns 0.474
+    round: 1 cells added or resized
+    round: wiring removed from 2 nets
+
+The change report of ``make eco-b-changes`` against the second base's final DEF::
+
+    base: 641859 instances, 147014 counted (taps, fill, decap and antenna diodes left out)
+    added          0   0.000 %
+    removed        0   0.000 %
+    resized        1   0.001 %
+    moved          1   0.001 %
+    added or resized 1 of 147014 (0.001 %), limit 3.0 % = 4410: pass
+    moved 1 of 147014 (0.001 %), limit 5.0 % = 7350: pass
+
+The supply wires are unchanged (75,329 on ``VGND`` and 77,089 on ``VPWR``), the round's netlist was proved equal to the
+RTL and to the base's netlist, its chains shift (8 chains, 2,657 shift cycles), its power ratio at 9.615 ns is 1.01%
+(1.967 mW idle against 195.440 mW), and ``out_*`` is met (+0.815 ns setup, +0.960 ns hold at ``out_ready``).
+``okara_eq_b`` gave SIGNOFF PASS with 30 checks passed, setup +0.136 ns at the slow corner and hold +0.125 ns
+(``runs/signoff_runs.rst``, second base).

@@ -361,3 +361,67 @@ pass (8 chains, 2,650 shift cycles), power ratio 0.91% at 9.615 ns (1.757 mW idl
 written, ``out_*`` met (+0.855 ns setup, +0.550 ns hold at ``out_ready``). The ``make`` target ended with status 0.
 
 This run is Release 1.0.
+
+Second base
+-----------
+
+``make THREADS=8 signoff SIGNOFF_ARGS=--record`` ran at commit 979146e in a checkout with no local change, on the
+build folder of the earlier runs at commits c44c4ae (``make THREADS=8 placed-slack route-check``) and 5497258; its
+placement and every stage after it were rebuilt, since the scan stitch had changed. It rebuilt the second base to GDS and its views, signed off
+``okara_eq``, ran revision A's own checks, ran ECO round 1 on the new base, built revision B's views, signed off
+``okara_eq_b`` and ran revision B's own checks, and renewed ``runs/signoff.csv``. The record bars replace the
+comparison with the old ``runs/signoff.csv``, so the ``record`` check is not applicable in this run.
+
+An earlier record run at commit 5497258 was stopped after its crossing check failed: the scan stitch had put
+``u_clock_reset.u_hs_ring_sync.stage1_q`` last before a change of clock domain, where lockup latch ``scan_lockup_3``
+took its output. Every other check of that run that had ended passed. Commit 979146e moves such a stage ahead in its
+run, and ``signoff run signoff/okara_eq.toml --only crossings,structure,equiv`` on the rebuilt layout passed before the
+record run started.
+
+Revision A::
+
+    PASS  crossings    5 of 5 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed, 3236 s
+    SIGNOFF PASS okara_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Project checks of revision A: route check pass (setup +0.336 ns at the slow corner, hold +0.124 ns at the fast one, by
+the sign-off's extraction rules), scan shift pass (8 chains of 2,592 or 2,593 flops, 2,657 shift cycles), four-state
+check pass (4,722 core and 944 ring samples), both equivalence proofs pass, power ratio 1.02% (1.908 mW idle against
+187.933 mW), clock report written, ``out_*`` at 9.615 ns met (+0.815 ns setup, +0.960 ns hold at ``out_ready``).
+
+Revision B, on ECO round 1 of the second base (1 cell resized, 1 moved)::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  drc          3 of 3 items passed, 3128 s
+    PASS  goals        6 of 6 items passed
+    SIGNOFF PASS okara_eq_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Project checks of revision B: change count pass (0 added, 1 resized, 1 moved, 0 removed of 147,014 counted
+instances), supply wires unchanged (75,329 on ``VGND`` and 77,089 on ``VPWR``), the round's netlist proved equal to
+the RTL and to revision A's layout netlist, scan shift pass (8 chains, 2,657 shift cycles), power ratio 1.01% at
+9.615 ns (1.967 mW idle against 195.440 mW), clock report written, ``out_*`` met (+0.815 ns setup, +0.960 ns hold at
+``out_ready``). No check failed, and the run took 139 minutes.
+
+==================================  ======================  ==============================
+Figure                              okara_eq, 10 ns         okara_eq_b, 9.615 ns
+==================================  ======================  ==============================
+setup, func ss / tt / ff (ns)       +0.338 / 2.729 / 3.272  +0.136 / 2.537 / 3.080
+hold, func ss / tt / ff (ns)        +0.474 / 0.227 / 0.125  +0.474 / 0.227 / 0.125
+hold, shift ss / tt / ff (ns)       +0.474 / 0.227 / 0.125  +0.474 / 0.227 / 0.125
+power on the workload (mW)          304.0                   313.4
+static IR drop                      0.080% (1.44 mV)        0.081% (1.46 mV)
+clock skew, port skew (ns)          1.250, 0.291            1.250, 0.291
+clock pin slew at tt (ps)           104.3                   104.3
+mutants caught, all and control     86.7%, 90.0%            86.7%, 90.0%
+lines and branches covered          99.4%, 99.1%            99.4%, 99.1%
+utilization after routing           57.9%                   57.9%
+instances resized, moved, added     base                    1, 1, 0
+share of 147,014 counted instances  base                    0.0007% resized, 0.0007% moved
+==================================  ======================  ==============================
+
+The worst setup path of revision A at the slow corner is a port path, ``scan_in[5]`` into the scan input of the first
+flop of chain 5, whose input delay is 40% of the period in the functional mode; the worst register-to-register path
+has +0.548 ns by the clock report. The sign-off's clock skew is 1.250 ns, against 0.972 ns on the first base, since
+the second base's forward trellis registers reach 4.738 ns at the slow corner (``doc/specification.rst``, Insertion
+delay); no limit applies to it. The release bars have not been run on the second base.
