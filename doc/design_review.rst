@@ -126,11 +126,13 @@ marked planned.
      - Every macro has a channel on every side, an edge channel carries
        routing only under a placement blockage, and each macro faces its
        most used bus toward its logic. The 13 macros fit with 60 um
-       channels.
+       channels, and the LLR store has 90 um on its west, north and south
+       sides, where its buses turn.
      - floorplan check in CI, and the congestion map of the global route
-       (``make congestion-image``, ``doc/congestion.png``). Its 10 gcell
-       edges over capacity after the full route lie at the LLR store's west
-       corners and in one cluster of each trellis region, and are open
+       (``make congestion-image``, ``doc/congestion.png``). On the second
+       base no gcell edge at the LLR store is over capacity; 12 edges after
+       the full route and 5 after the last update remain in the forward
+       trellis cluster, and are open
    * - S1
      - At usual channel gains the metric difference between the survivor and
        its neighbour is in the hundreds, so the 4-bit difference saturates

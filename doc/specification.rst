@@ -681,9 +681,14 @@ macros have pins on all four sides, with the port 0 buses on the bottom edge,
 the port 1 buses on the top edge and controls on the left and right. Each
 macro is oriented with the edge of the bus it uses most toward that logic, and
 the south half of the floorplan mirrors the north half about the horizontal
-centre line. Every macro has a channel of 60 um on every side. A channel
-between a macro and the core edge carries routing only, under a placement
-blockage, because rows shorter than 14 um get no tap cells.
+centre line. Every macro has a channel of 60 um on every side, and the LLR
+store 90 um on its west, north and south sides, because its read bus, its
+port 0 bus and the egress, scan, reset and clock nets between the merge and
+the east edge all turn round its west corners, where global routing
+overflowed with 60 um. A channel between a macro and the core edge carries
+routing only, under a placement blockage, because rows shorter than 14 um get
+no tap cells. Elsewhere a channel is a soft blockage, which keeps the placer
+out and lets repair buffers in. Cells are placed at a target density of 0.52.
 
 Sizes and margins
 -----------------
@@ -739,7 +744,11 @@ counts 1.151 mm2 of standard cells with every flop at its scan size and
 3.230 mm2 of macros, and taps take 1.64% of the rows, so the core for 55% is
 (1.151 + 3.230 x 0.9836) / (0.55 - 0.0164) = 8.111 mm2. A 1.4:1 die with a
 core four rows inside it gives the outline below. A later netlist must keep it,
-and the floorplan check fails on any other size.
+and the floorplan check fails on any other size. The floorplan step therefore
+sets this die whatever a later netlist's area, reports the utilization that
+the netlist gives in it, and stops above 57%; the netlist with the registered
+rotation tap has 55.00%, where the sizing rule alone would have given a die
+0.1 um taller.
 
 .. list-table::
    :header-rows: 1
@@ -772,68 +781,68 @@ Clock tree
 edge, at x = 2,106 um and x = 2,122 um. Each clock has a tree of its own, and
 no cell is shared between them. The figures in this section are late
 arrivals of the rising clock edge with the 5% late derate, from the project's
-clock report (``flow/clock_report.tcl``) on revision A's final layout, read
-with the sign-off's own parasitics, as recorded in *Clock structure of the
-frozen base*. Figures on an SRAM clock pin or an SRAM path are estimates,
-because the macros have a typical view only.
+clock report (``flow/clock_report.tcl``) on the second base's final layout
+(commit 979146e), read with the sign-off's own parasitics of that layout, as
+*Clock structure of the frozen base* describes for the first base. Figures on
+an SRAM clock pin or an SRAM path are estimates, because the macros have a
+typical view only.
 
 Root and trunk
 --------------
 
-The root of ``core_clk`` is a ``buf_12`` at the pin followed by two large
-inverters (``clkbuf_1_0__f_core_clk`` and ``clkbuf_leaf_0_core_clk``), which
-take the clock about 1.1 mm south to the middle of the die. The two engine
-gates hang on the last of them. From there the trunk goes on as a chain of
-buffers. The ingress gate hangs two stages down the chain, the merge gate
-four, and the ungated sinks nine. The ungated sinks, about 120 pins, are the
-reset and handshake synchronizers of ``u_clock_reset`` and the core half of
-the ring node's synchronizers, and the chain delays them to the latency of the
-gated registers. The trunk has 26 cells.
+The root of ``core_clk`` is a ``buf_12`` at the pin. The trunk, 39 cells that
+the tree builder made from the pin to the unit gates and the ungated sinks,
+takes the clock south to the middle of the die. The ungated sinks, about 120
+pins, are the reset and handshake synchronizers of ``u_clock_reset`` and the
+core half of the ring node's synchronizers, and the trunk delays them to the
+latency of the gated registers.
 
-``ring_clk`` has a tree of 41 cells from its pin, with no gate. It reaches
-the 228 ring-domain registers at 1.39 to 1.63 ns at the slow corner, about
-2.3 ns ahead of ``core_clk``.
+``ring_clk`` has a tree of 26 cells from its pin, with no gate. It reaches
+the 228 ring-domain registers at 1.454 to 1.465 ns at the slow corner, about
+2.4 ns ahead of ``core_clk``.
 
 Unit clock gates
 ----------------
 
 The four unit gates (see Clock gating) stand where global placement put them,
-between the units and their SRAMs near the middle of the die, and not at
-their units' centres. From the centres each engine's branch had to run back
-about 2 mm to the burst store SRAMs on the west edge, and the routed insertion
-delay was 0.6 to 1.1 ns longer.
+near their units' SRAMs: the engine gates in the channel between the two rows
+of their survivor SRAMs, the ingress gate in the gap between the burst store
+pairs, and the merge gate beside the merge region. From the units' centres
+each engine's branch had to run back about 2 mm to the burst store SRAMs on
+the west edge, and the routed insertion delay was 0.6 to 1.1 ns longer (a trial
+on the first base).
 
 ==========  ===============  ==================  ======  ==============  ==============
 Gate        Cell             Origin (um)         Sinks   CLK, GCLK ss    CLK, GCLK ff
 ==========  ===============  ==================  ======  ==============  ==============
-forward     ``sdlclkp_4``    2,069, 1,303        9,628   0.768, 1.163    0.301, 0.424
-backward    ``sdlclkp_4``    1,905, 1,025        9,627   0.772, 1.131    0.303, 0.413
-ingress     ``sdlclkp_4``    1,580, 1,175        236     1.549, 1.986    0.600, 0.733
-merge       ``sdlclkp_1``    2,789, 1,240        876     2.247, 2.620    0.863, 0.981
+forward     ``sdlclkp_4``    1,654, 1,860        9,657   1.088, 1.433    0.409, 0.515
+backward    ``sdlclkp_4``    1,938, 555          9,655   1.035, 1.493    0.400, 0.544
+ingress     ``sdlclkp_4``    1,095, 1,210        236     2.047, 2.446    0.754, 0.881
+merge       ``sdlclkp_4``    2,557, 1,238        876     2.365, 2.879    0.886, 1.043
 ==========  ===============  ==================  ======  ==============  ==============
 
 Sinks counts the register and SRAM clock pins below each gate. Because the
-gates sit near the root, their enables are captured 1.7 to 3.1 ns at the slow
+gates sit near the root, their enables are captured 1.6 to 2.7 ns at the slow
 corner before the registers that launch them. That is the price of gating high
 in the tree for the idle limit, and the gates' own setup checks still keep
-1.56 to 2.10 ns of slack.
+1.28 to 2.04 ns of slack.
 
 Branches
 --------
 
 Below each gate the flow's tree builder builds the branch with sink
 clustering, a skew aim of 0.3 ns and a slew aim of 0.15 ns at the slow corner.
-The branches hold 1,819 cells, most of them inverters of drive 8 to 16. Each
-branch cell whose loads centre in a trellis or merge region is then put back
-into that region, and the drivers of long branches are enlarged.
+The branches hold 1,966 cells (forward 564, backward 1,289, ingress 48,
+merge 65), most of them inverters of drive 8 to 16. Each branch cell whose
+loads centre in a trellis or merge region is then put back into that region,
+and the drivers of long branches are enlarged.
 
 SRAM clock pins hang below their unit's gate. Port 0 of the burst store runs on
 the ingress branch and port 1 on the reading engine's branch, the survivor
 SRAMs on their engine's branch and the LLR store on the merge branch. No step
 of the flow balances the SRAM clock pins on their own. Each read port's clock
-pin lands between 0.26 ns before and 0.13 ns after the mean of the registers
-that capture its read data (0.12 ns before to 0.04 ns after at the fast
-corner).
+pin lands between 0.31 ns before and 0.53 ns after the mean of the registers
+that capture its read data.
 
 The ingress port registers hang on the ingress branch and the ring port
 registers on ``ring_clk``. The egress registers hang on the merge branch with
@@ -847,22 +856,20 @@ Insertion delay
 =============================  ======  =====================  =====================
 Sinks                          Pins    ss, min to max (ns)    ff, min to max (ns)
 =============================  ======  =====================  =====================
-``core_clk`` registers         20,458  3.364 to 4.383         1.273 to 1.661
-forward trellis registers      6,894   3.535 to 4.383         1.341 to 1.661
-backward trellis registers     6,894   3.364 to 4.321         1.278 to 1.643
-SRAM clock pins                26      3.309 to 3.972         1.216 to 1.486
-ingress port registers         58      3.480 to 3.819         1.299 to 1.405
-egress port registers          104     3.792 to 3.947         1.425 to 1.493
-``ring_clk`` registers         228     1.386 to 1.627         0.541 to 0.636
-ring port registers            18      1.584 to 1.621         0.597 to 0.633
+``core_clk`` registers         20,514  3.427 to 4.738         1.309 to 1.792
+forward trellis registers      6,894   3.668 to 4.738         1.398 to 1.792
+backward trellis registers     6,894   3.627 to 4.442         1.388 to 1.658
+SRAM clock pins                26      3.395 to 4.040         1.284 to 1.489
+ingress port registers         58      3.734 to 4.187         1.369 to 1.523
+egress port registers          104     3.903 to 4.029         1.432 to 1.466
+``ring_clk`` registers         228     1.454 to 1.465         0.577 to 0.605
+ring port registers            18      1.458 to 1.461         0.586 to 0.588
 =============================  ======  =====================  =====================
 
-The mean ``core_clk`` register latency is 3.791 ns at the slow corner and
-1.435 ns at the fast corner. The spread between registers is 1.019 ns and
-0.388 ns, most of it inside the two engine branches. Taken midway between the
-early and late arrivals, as the sign-off measures it, the slow-corner spread
-is 0.970 ns, against the sign-off's 0.972 ns. The worst slew in the tree is
-0.394 ns at the slow corner, on a branch cell's input, and 0.158 ns at a
+The mean ``core_clk`` register latency is 3.907 ns at the slow corner and
+1.478 ns at the fast corner. The spread between registers is 1.311 ns and
+0.483 ns, most of it inside the two engine branches. The worst slew in the tree
+is 0.646 ns at the slow corner, on a branch cell's input, and 0.159 ns at a
 register clock pin.
 
 Skew budget
@@ -876,20 +883,18 @@ delay on the parts of the two clock paths that are not shared, and the common
 part is given back as reconvergence pessimism.
 
 The trellis stage budget (see Trellis hardware) allows 0.1 ns of clock OCV
-and no latency difference. On revision A's worst setup path
-(``u_engine_fwd.u_trellis.s1_survivor_q[403]`` to ``s2_magnitude_q[62]``) the
-clock takes 0.44 ns in all. The capture clock arrives 0.30 ns before the launch
-clock, and the derates take 0.14 ns more (0.37 ns between the early and late
-capture arrival less 0.23 ns of reconvergence pessimism). Both come out of the
-0.4 ns setup margin that revision A's timing repair keeps. The path has
-+0.408 ns at 10 ns and +0.023 ns at 9.615 ns in the sign-off.
+and no latency difference. On the second base's worst register-to-register
+setup path by the clock report (``u_engine_fwd.u_trellis.s3_candidate[77]`` to
+``sv_diff[19]``, +0.548 ns) the capture clock arrives 0.52 ns before the launch
+clock, and the derates take their share of the clock paths that the two do not
+share. Both come out of the 0.4 ns setup margin that revision A's timing
+repair keeps.
 
 Port budgets count from the mean clock arrival at the port registers (see
 Clocks), so the latency of the port branches uses none of the 3.8, 4.8 and
 22 ns budgets. Only a port register's distance from that mean does, and the
-sign-off's clocks check bounds it at 0.5 ns in a design with SRAMs. Revision
-A measures 0.297 ns, which this report places on the earliest ingress
-register.
+sign-off's clocks check bounds it at 0.5 ns in a design with SRAMs. The
+second base measures 0.291 ns.
 
 Hold is checked with 0.05 ns of uncertainty, and a path whose capture clock
 arrives after its launch clock gives up that difference in full. The timing
@@ -902,17 +907,42 @@ No skew is used on purpose. The flow sets no clock latency on a pin and has no
 useful-skew step, and the builder's skew aim of 0.3 ns is there so that the
 builder does not spend skew on data paths. Where the latency spread falls on
 the setup-critical trellis stages, it mostly works against them. Of the
-trellis paths within 1.0 ns of failing at the slow corner, 80 of 425 have the
-capture clock later than the launch clock, none of them on the two worst
-stages. At the fast corner the same spread is, by estimate, what forces 477
-of the 856 hold buffers. *Clock structure of the frozen base* has the analysis by unit and
-stage, with the gain estimated for a later revision.
+trellis paths within 1.0 ns of failing at the slow corner, 14 of 105 have the
+capture clock later than the launch clock, none of them on the worst stage
+(forward S3 into ``sv_diff``). At the fast corner the same spread is, by
+estimate, what forces 563 of the 936 hold buffers. *Clock structure of the
+frozen base* has the analysis by unit and stage for the first base, with the
+gain estimated for a later revision.
 
 The clock tree topology is frozen with revision A's layout, and revision B
 must meet every target on the same tree, the ``out_*`` budget at 9.615 ns
 included. Revision A's flow therefore checks ``out_*`` timing at 9.615 ns
 after the tree is built, so that a miss is found while the tree can still
 change.
+
+Reset trees
+-----------
+
+Each reset synchronizer output that reaches 64 or more clear and set pins gets
+a tree of its own after global placement (``flow/reset_tree.tcl``): the pins
+are split by location into clusters of at most 16, each with a ``buf_4`` at
+its middle, and the clusters into groups of at most 6 under a ``buf_8``, level
+by level, with the synchronizer moved to the top. The core reset reaches 1,697
+pins through 5 levels. The tree's buffers are held once built, because the
+later repairs otherwise take them out and chain the net anew: on one placement
+the core reset then crossed the die three times through 40 repeaters and
+missed recovery by 0.38 ns. The repairs may still buffer the tree's nets.
+
+Hold on the routed layout
+-------------------------
+
+After routing, hold is timed in each mode at the typical, fast and slow
+corners, one corner and mode a session as the sign-off times them, on
+parasitics extracted with the sign-off's rules, and endpoints under 0.03 ns
+get delay (``flow/eco_hold.tcl``). The repair at the tree times shift mode at
+the slow and fast corners only, with estimated wires, and with both corners in
+one session the scan inputs' budgets take one corner's ring-clock latency for
+both; a trial layout missed shift hold at the typical corner by 0.141 ns.
 
 
 Revision B
@@ -932,6 +962,7 @@ fill cells, decap cells and antenna diodes, because those carry no logic and
 the fill is placed again in every round. Clock tree cells, clock gates and the
 13 SRAMs are counted, since each is an instance of the netlist. An instance is
 added if its name is new, resized if its cell changed, and moved if its place
-or orientation changed. The base holds 144,529 counted instances, so a round
-may add or resize at most 4,335 and move at most 7,226 (both rounded down).
-The same count stands in the revision B sign-off goals on the frozen figures.
+or orientation changed. The second base holds 147,014 counted instances, so a
+round may add or resize at most 4,410 and move at most 7,350 (both rounded
+down); the first base held 144,529. The same count stands in the revision B
+sign-off goals on the frozen figures.
