@@ -2,9 +2,11 @@
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # unit clock gates
-# The gates stay where global placement put them, near the middle of the die between the units. Moved to the mean
+# The gates enter the tree builder where global placement put them, together near the middle of the die between the
+# units, and the builder then moves each one (the specification gives where they end). Moved beforehand to the mean
 # position of the registers and SRAMs that each clocks, they gave 0.6 to 1.1 ns more insertion delay after routing,
-# because each engine's branch also reaches its burst store SRAMs at the west edge.
+# because each engine's branch also reaches its burst store SRAMs at the west edge. This step only reports where they
+# start.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gates [lsort [lmap inst [$block getInsts] {
