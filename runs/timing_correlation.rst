@@ -134,6 +134,65 @@ Endpoints at ff, hold::
 The comparison was seen to fail on the router's own extraction (127 of 127 endpoints over 20 ps at ss, 2 at ff), on
 the slow endpoint list shifted by 25 ps (100 over), on a list cut short with an unparsed line, and on a missing file.
 
+Second base
+-----------
+
+The comparison was repeated on the second base (commit 979146e), rebuilt on a new machine from an empty build folder
+by ``make THREADS=8 gds``. The rebuilt ``build/flow/final/final.def`` has the same MD5 sum (96e48c9e...) as the
+earlier builds of the second base. The sign-off timing run was
+``signoff run signoff/okara_eq.toml --only timing --out build/signoff_timing -j 4`` (electrical, parasitics, slack
+and corners passed, 460 s), and the flow side was ``make THREADS=4 timing-correlation``:
+
+::
+
+     sign-off      flow    diff  endpoint (max, worst 100 of each side)
+        0.338     0.336   -1.6p  u_engine_bwd.u_trellis.s3_candidate[202]$_DFF_P_/SCD
+        0.367     0.366   -1.2p  u_engine_bwd.u_survivor_store.u_diff1.rdata0[13]$_DFFE_PP_/SCD
+        0.501     0.500   -0.8p  u_burst_store.u_left0.rdata1[5]$_DFFE_PP_/SCD
+        0.548     0.548   -0.6p  u_engine_fwd.u_trellis.sv_diff[19]$_DFF_P_/D
+        0.858     0.855   -3.5p  u_engine_fwd.u_channel_table.tab_hr[25]$_DFFE_PP_/D
+    compared 100 endpoints, largest difference 3.5 ps, 0 over 20 ps
+
+     sign-off      flow    diff  endpoint (min, worst 100 of each side)
+        0.125     0.124   -0.2p  u_engine_bwd.u_trellis.s1_group[4]$_DFF_P_/SCD
+        0.125     0.125   -0.1p  u_engine_bwd.u_trellis.history[0][44][10]$_DFFE_PP_/SCD
+        0.134     0.134   -0.2p  u_engine_bwd.u_trellis.s2_metric[58]$_DFF_P_/D
+        0.230     0.145  -85.0p  scan_out[5]
+    compared 102 endpoints, largest difference 85.0 ps, 2 over 20 ps
+
+Setup at ss agrees within 3.5 ps on all 100 endpoints. Hold at ff agrees within 0.3 ps on every register endpoint,
+and fails the bar on two output ports, ``scan_out[5]`` (flow 0.145 ns, sign-off 0.230 ns) and ``scan_out[6]`` (0.134
+against 0.219 ns). On the first base these ports were not among the worst 100. The make target fails, and this item
+is not met.
+
+The port budgets take the clock arrival at a reference register (``at_mean_arrival`` in the constraints, the register
+whose arrival is nearest the mean). The path of ``scan_out[5]`` was timed in three sessions on the fast corner's
+sign-off parasitics:
+
+==============================================================  ===========  ===========  ============  =========
+Session                                                         Reference    Capture      Pessimism     Slack
+                                                                register     arrival      removal       (ns)
+==============================================================  ===========  ===========  ============  =========
+router's timer, ``eco.odb``, constraints as read                (a)          1.4776       -0.0557       0.145
+router's timer, ``eco.odb``, reference set to sign-off's (b)    (b)          1.4776       -0.1005       0.190
+OpenROAD's timer, sign-off's ``final.odb`` and SPEF             (b)          1.3368       0             0.230
+OpenROAD's timer, the same, reference set to (a)                (a)          not read     not read      0.230
+==============================================================  ===========  ===========  ============  =========
+
+(a) is ``u_engine_bwd.u_trellis.metric[1][45][14]$_DFFE_PP_/CLK`` and (b) is
+``u_engine_bwd.u_trellis.table_negated[41]$_DFF_P_/CLK``.
+The launch side is the same in all of them (1.617 ns at the port). Two causes add up:
+
+* The two registers have the same mean arrival, and the two timers break the tie differently. In the router's timer
+  the choice moves the slack by 45 ps, through the common clock path that pessimism removal credits.
+* For a hold check at an output port with a reference pin, the router's timer takes the late arrival at the reference
+  register (1.4776 ns) and removes the pessimism of the common path, where OpenROAD's timer takes the early arrival
+  (1.3368 ns) with no removal. This leaves 40 ps.
+
+The flow reads these two paths 85 ps more pessimistic than sign-off, so it would add hold delay there before sign-off
+needs it; at 0.145 ns they are above the routed hold stage's 0.03 ns margin, and nothing was added. No change was made
+to the constraints, since sign-off reads the same file. The scratch scripts of the three sessions are not committed.
+
 Not checked
 -----------
 
