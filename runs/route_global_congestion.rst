@@ -110,10 +110,53 @@ Two more attempts at the forward cluster were made on run 8's netlist and outlin
 * The global route of run 8's clock-tree database with 100 congestion rounds, not 30, in a scratch session: the
   router stopped after round 26 with 11 edges over, as it does with 30, so more rounds do not remove the last edges.
 
+Where the cluster's demand comes from
+-------------------------------------
+
+On the second base rebuilt from an empty folder (the same ``final.def`` as run 10), the cell density was measured
+in 50 um bins at each stage: standard cells without taps and fill, in the box x 2,500 to 2,750 um, y 2,000 to
+2,300 um, against the forward trellis region as a whole.
+
+=======================================  =========  ========  ===============
+Stage, second base                       Box mean   Box max   Region mean
+=======================================  =========  ========  ===============
+placed (``place/placed.odb``)            50.4%      54.9%     50.3%
+after the tree and its repair (``cts``)  54.4%      63.3%     51.7%
+after global route and its repair        61.7%      74.4%     53.2%
+=======================================  =========  ========  ===============
+
+Placement leaves the box no denser than the rest of the region. The repairs after the tree (36,094 cells resized,
+29,746 of them up, and 5,768 buffers for 7,358 removed, with the 0.4 ns setup margin) and after global routing (27,059
+resized, 2,690 buffers) grow and move the late trellis cells into it. The router's congestion report names mostly
+trellis nets and nets that those repairs made (``netNNNNN``). Two more runs were made from the same netlist and
+floorplan, each judged at global route (``make THREADS=6 grt`` in a separate checkout; their changes are not kept):
+
+===  =========================================================  ====  ======  ======  ====  ==============
+Run  Change from run 10                                         Full  Design  Timing  Last  Slow max (ns)
+===  =========================================================  ====  ======  ======  ====  ==============
+10   none (second base, rebuilt)                                12    9       5       5     +0.384
+11   setup repair after the tree and after global route with    22    14      11      11    -0.168
+     ``-few_cells``, which changes only cells of failing paths
+12   partial placement blockages at 70% over the box and its    9     40      51      28    +0.117
+     mirror in the backward region, for global placement only
+===  =========================================================  ====  ======  ======  ====  ==============
+
+Slow max is the global-route stage's own timing (``build/flow/grt/timing.rpt``, the flow's estimate from global
+routes, not the route check). In run 11 the repair after the tree resized one cell, the box kept 50.7% after the tree
+and 53.0% after global route (56.5% at most), and yet the full route left 22 edges over, its tightest gcell at
+x 2,553 um, y 2,180 um, and setup at global route missed by 0.168 ns. So the cells that the repairs pack into the box
+are not what overflows: the trellis wiring there needs more tracks than the gcells hold at the region's density, and
+the repairs' larger cells and buffers are what meets setup there. In run 12 the blockages cut the full route's
+overflow to 9 edges, but the cells that they pushed out made a new cluster west of the box (tightest gcell at
+x 2,305 um, y 2,249 um), and the incremental updates after the repairs left 40, 51 and 28 edges. The detailed placer
+treats a partial blockage as a hard one (the first try of run 12 stopped on 3,023 tap cells under it), so the
+blockages were taken out after global placement, and the later repairs then had the box to themselves.
+
 So the LLR store's corners were cured at their cause, and the forward trellis cluster is left. It is the part of the
-trellis where the add-compare-select stages and the branch-metric tables meet: the timing-driven placer packs it to the
-target density, and its edges over are horizontal, where the cells' own pins take met1. A lower density (runs 2 and 7),
-a routing target for the placer (run 9) and more router rounds did not clear it; a partial placement blockage over the
-cluster and keeping the repairs after the tree out of it were not tried. The antenna repair and the slew repair's
-incremental routes print no overflow figure, so their overflow is not measured. No sign-off was run on the layouts of
-runs 1 to 7 and 9; run 8's ran until its crossing check failed.
+trellis where the add-compare-select stages and the branch-metric tables meet, and its wiring needs more tracks than
+the gcells there hold at the density of the rest of the region (runs 11 and 12). A lower density (runs 2 and 7), a
+routing target for the placer (run 9), more router rounds, setup repair confined to failing paths (run 11) and partial
+placement blockages during global placement (run 12) did not clear it. Runs 11 and 12 were not routed in detail and
+no sign-off was run on them. The antenna repair and the slew repair's incremental routes print no overflow figure, so
+their overflow is not measured. No sign-off was run on the layouts of runs 1 to 7 and 9; run 8's ran until its
+crossing check failed.
