@@ -804,13 +804,16 @@ the 228 ring-domain registers at 1.454 to 1.465 ns at the slow corner, about
 Unit clock gates
 ----------------
 
-The four unit gates (see Clock gating) stand where global placement put them,
-near their units' SRAMs: the engine gates in the channel between the two rows
-of their survivor SRAMs, the ingress gate in the gap between the burst store
-pairs, and the merge gate beside the merge region. From the units' centres
-each engine's branch had to run back about 2 mm to the burst store SRAMs on
-the west edge, and the routed insertion delay was 0.6 to 1.1 ns longer (a trial
-on the first base).
+Global placement puts the four unit gates (see Clock gating) together near
+the middle of the die, between the units (about x 2,250 um, y 1,140 um, the
+merge gate at x 2,487 um, on the second base), and the tree builder moves each
+one when it builds the tree below it. They end near their units' SRAMs: the
+engine gates in the channel between the two rows of their survivor SRAMs, the
+ingress gate in the gap between the burst store pairs, and the merge gate
+beside the merge region. No step of the flow places them by a rule of its
+own. From the units' centres each engine's branch had to run back about 2 mm
+to the burst store SRAMs on the west edge, and the routed insertion delay was
+0.6 to 1.1 ns longer (a trial on the first base).
 
 ==========  ===============  ==================  ======  ==============  ==============
 Gate        Cell             Origin (um)         Sinks   CLK, GCLK ss    CLK, GCLK ff

@@ -74,6 +74,10 @@ Not done
 --------
 
 - The gates are not at their units' centres, and the trunk is the builder's own, for the reasons above.
+- The rows "where global placement put them" name where the builder starts from. The builder then moves the gates:
+  on the second base, rebuilt from an empty folder, all four stand near x 2,250 um, y 1,140 um in
+  ``build/flow/place/placed.odb`` and at the origins of the specification's table (Clock tree, Unit clock gates) in
+  ``build/flow/cts/cts.odb``.
 - The egress registers sit at 3.46 to 3.54 ns, not at 2.8 ns. A branch that short would put them about 0.7 ns before
   the mean arrival, beyond the 300 ps that sign-off allows port registers. The whole tree would have to come down to
   reach it.
