@@ -114,10 +114,12 @@ $(FLOORPLAN_DIR)/floorplan.def: $(FLOORPLAN_DIR)/inputs.sha $(SYNTH_DIR)/okara_e
 .PHONY: floorplan
 floorplan: $(FLOORPLAN_DIR)/floorplan.def
 
+# the placement hooks: the scan stitch sources the reset trees, and the detailed placement hooks join cells to their
+# regions and repair the nets that legalizing stretched
+PLACE_HOOKS := $(wildcard flow/scan_stitch.tcl flow/reset_tree.tcl flow/region_members.tcl flow/place_repair.tcl)
 $(PLACE_DIR)/inputs.sha: FORCE $(FLOORPLAN_DIR)/inputs.sha
 	$(call settings_before,clock tree)
-	$(call content_stamp,$(TOOL_VERSIONS) $(wildcard flow/scan_stitch.tcl),$(FLOORPLAN_DIR)/inputs.sha $(@D)/settings.mk \
-	  $(wildcard flow/scan_stitch.tcl))
+	$(call content_stamp,$(TOOL_VERSIONS) $(PLACE_HOOKS),$(FLOORPLAN_DIR)/inputs.sha $(@D)/settings.mk $(PLACE_HOOKS))
 
 $(PLACE_DIR)/placed.def: $(PLACE_DIR)/inputs.sha $(FLOORPLAN_DIR)/floorplan.def
 	mkdir -p $(@D)
