@@ -288,6 +288,33 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,792
      - ``signoff_runs.rst``
+   * - second base rebuilt on a new machine, sign-off timing against the flow's timer
+     - sign-off timing PASS; timing correlation FAIL (2 port hold endpoints 85 ps apart)
+     - +0.338
+     - 0
+     - +0.125
+     - 12 edges (5 after repair)
+     - not run
+     - 113,792
+     - ``timing_correlation.rst``
+   * - trial: second base with setup repair on failing paths only (run 11)
+     - global route
+     - -0.168 (global route)
+     - not read
+     - not read
+     - 22 edges (11 after repair)
+     - not run
+     - 113,792
+     - ``route_global_congestion.rst``
+   * - trial: second base with partial blockages during global placement (run 12)
+     - global route
+     - +0.117 (global route)
+     - not read
+     - +0.106 (global route)
+     - 9 edges (28 after repair)
+     - not run
+     - 113,792
+     - ``route_global_congestion.rst``
 
 Routed base: partial sign-off
 -----------------------------
