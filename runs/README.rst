@@ -288,6 +288,15 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,792
      - ``signoff_runs.rst``
+   * - second base, make signoff --release at commit 7fb93e8 from an empty build folder (Release 2.0)
+     - both levels PASS (release), every project check passes
+     - +0.338 / +0.136
+     - 0
+     - +0.125
+     - 12 edges (5 after repair)
+     - 0
+     - 113,792
+     - ``signoff_runs.rst``
    * - second base rebuilt on a new machine, sign-off timing against the flow's timer
      - sign-off timing PASS; timing correlation FAIL (2 port hold endpoints 85 ps apart)
      - +0.338

@@ -424,4 +424,36 @@ The worst setup path of revision A at the slow corner is a port path, ``scan_in[
 flop of chain 5, whose input delay is 40% of the period in the functional mode; the worst register-to-register path
 has +0.548 ns by the clock report. The sign-off's clock skew is 1.250 ns, against 0.972 ns on the first base, since
 the second base's forward trellis registers reach 4.738 ns at the slow corner (``doc/specification.rst``, Insertion
-delay); no limit applies to it. The release bars have not been run on the second base.
+delay); no limit applies to it. The release bars were run on the second base afterwards (below).
+
+Release run of the second base
+------------------------------
+
+``make THREADS=8 signoff SIGNOFF_ARGS=--release`` ran at commit 7fb93e8 in a fresh clone with no local change, on a
+new machine, from an empty build folder. The commits since 979146e change comments, records and documents; the
+rebuilt ``build/flow/final/final.def`` has the MD5 sum 96e48c9e... of the earlier builds of the second base. The run
+rebuilt revision A to GDS and its views, signed off ``okara_eq`` with the release bars, ran revision A's own checks,
+ran ECO round 1, built revision B's views, signed off ``okara_eq_b`` with the release bars and ran revision B's own
+checks. It took 2 h 13 min (``/usr/bin/time``), with a peak resident size of 27.4 GB, and ended with status 0.
+
+Verdicts::
+
+    PASS  drc          3 of 3 items passed, 3032 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS okara_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 724 s
+    PASS  drc          3 of 3 items passed, 2948 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS okara_eq_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Figures of revision A: setup +0.338 ns, hold +0.125 ns, power 304.02 mW, burst interval 2,161 cycles, latency
+2,247 cycles; of revision B at 9.615 ns: setup +0.136 ns, hold +0.125 ns, power 313.42 mW. Project checks of revision
+A: route check pass (slow max +0.336 ns, fast min +0.124 ns, worst slew 0.687 ns with the test controls free), scan
+shift pass (8 chains, 2,657 shift cycles), four-state check pass (4,722 core and 944 ring samples), both equivalence
+proofs pass, power ratio 1.02% (1.908 mW against 187.933 mW), ``out_*`` at 9.615 ns met (+0.815 ns setup, +0.960 ns
+hold). Project checks of revision B: change count pass (0 added, 1 resized, 1 moved, 0 removed of 147,014 counted
+instances), supply wires unchanged (75,329 on ``VGND``, 77,089 on ``VPWR``), both equivalence proofs pass, scan shift
+pass, power ratio 1.01% (1.967 mW against 195.440 mW), ``out_*`` met. Every figure equals the record run's. The
+hand-off views' clock-to-output spans 2.944 to 6.278 ns in the slow view and 1.066 to 2.241 ns in the fast one, each
+corner written in a session of its own (``build/handoff/a/views_check.txt``). This run is Release 2.0.
