@@ -22,3 +22,19 @@ foreach gate $gates {
   puts [format "clock gate %s at %.1f %.1f, %d sinks" [$gate getName] [expr {[$box xMin] / double($dbu)}] \
     [expr {[$box yMin] / double($dbu)}] $sinks]
 }
+
+# regions off while the tree is built
+# The tree builder keeps its cells out of regions whose groups they are not in. With the regions standing it put the
+# trellis branches' cells outside the trellis regions, up to 400 um from their registers, with 672 ps of skew by its
+# own estimate and 429 mm of clock wire. The regions are taken off here and put back after the tree in
+# clock_tree.tcl. Built without them, the same placement got 115 ps and 295 mm.
+set ::saved_regions {}
+foreach region [$block getRegions] {
+  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  foreach group [$region getGroups] {
+    lappend ::saved_regions [list [$region getName] [$region getRegionType] $boxes [$group getName] [$group getInsts]]
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+puts "regions taken off: [llength $::saved_regions]"

@@ -1,8 +1,16 @@
-# tree cells inside the trellis and merge regions
-# Cells of the tree join no region's group, so the legalizer after the builder moves those that serve registers inside a
-# region out of it, leaf buffers up to 400 um from their registers. Each tree cell whose loads centre in a region goes
-# back to that centre and joins the region's group, so that later legalizing keeps it there.
+# regions back, with the tree cells inside them
+# The regions come back as clock_gates.tcl took them off. Each tree cell that stands in a region joins its group, so
+# that later legalizing keeps it there. A cell outside every region whose loads centre in one goes to that centre and
+# joins that group, since the legalizer would otherwise leave it up to 400 um from its registers.
 set block [ord::get_db_block]
+foreach saved $::saved_regions {
+  lassign $saved name type boxes group_name members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes { odb::dbBox_create $region {*}$box }
+  set group [odb::dbGroup_create $region $group_name]
+  foreach inst $members { $group addInst $inst }
+}
 set region_boxes {}
 foreach region [$block getRegions] {
   set group [lindex [$region getGroups] 0]
@@ -11,8 +19,23 @@ foreach region [$block getRegions] {
   }
 }
 set returned 0
+set joined 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+  set here [$inst getBBox]
+  set hx [expr {([$here xMin] + [$here xMax]) / 2}]
+  set hy [expr {([$here yMin] + [$here yMax]) / 2}]
+  set inside 0
+  foreach region_box $region_boxes {
+    lassign $region_box group x0 y0 x1 y1
+    if {$hx >= $x0 && $hx < $x1 && $hy >= $y0 && $hy < $y1} {
+      $group addInst $inst
+      incr joined
+      set inside 1
+      break
+    }
+  }
+  if {$inside} continue
   set output [lindex [lmap iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {set iterm} else continue
   }] 0]
@@ -41,7 +64,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "clock tree: $returned cells returned to the region of their loads"
+puts "clock tree: $joined cells joined the region they stand in, $returned returned to the region of their loads"
 
 # constraints against the built tree
 # Port delays count from the registers' mean clock arrival, which the constraints find once the tree stands.
