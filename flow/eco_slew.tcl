@@ -120,22 +120,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {[$inst getPlacementStatus] eq "PLACED"} {set inst} else continue
   }]
 
-  # one buffer a net, halfway from the driver to the centre of the loads
+  # one buffer a net, halfway from the driver to the centre of the far loads
+  # A load nearer the driver than the buffer stays on the driver. One scan enable net had a second buffer beside its
+  # driver and seven flops 1.2 mm away, and a buffer aimed at the centre of all eight drove a wire back to the first.
   set touched {}
   dict for {name slew} $nets {
     set net [$block findNet $name]
     set loads {}
     set driver ""
-    set sum_x 0.0
-    set sum_y 0.0
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] found x y
       if {[$iterm isOutputSignal]} {
         set driver [list $x $y]
       } elseif {[$iterm isInputSignal]} {
-        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        lappend loads [list [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $x $y]
       }
     }
     foreach bterm [$net getBTerms] {
@@ -143,18 +141,38 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend loads [sta::find_pin [$bterm getName]]
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        lappend loads [list [sta::find_pin [$bterm getName]] $x $y]
       } else {
         set driver [list $x $y]
       }
     }
-    set dbu [$block getDbUnitsPerMicron]
+    lassign $driver driver_x driver_y
     # halfway for slew, a tenth of the way for an SRAM output's load
     set share [expr {[dict exists $heavy $name] ? 0.1 : 0.5}]
-    set x [expr {([lindex $driver 0] + $share * ($sum_x / [llength $loads] - [lindex $driver 0])) / $dbu}]
-    set y [expr {([lindex $driver 1] + $share * ($sum_y / [llength $loads] - [lindex $driver 1])) / $dbu}]
+    set far $loads
+    for {set round 0} {$round < 3} {incr round} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $far {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set buffer_x [expr {$driver_x + $share * ($sum_x / [llength $far] - $driver_x)}]
+      set buffer_y [expr {$driver_y + $share * ($sum_y / [llength $far] - $driver_y)}]
+      if {$round == 2} break
+      set next [lmap load $loads {
+        lassign $load pin x y
+        set to_buffer [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        set to_driver [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$to_buffer < $to_driver} {set load} else continue
+      }]
+      if {![llength $next] || $next eq $far} break
+      set far $next
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {$buffer_x / $dbu}]
+    set y [expr {$buffer_y / $dbu}]
+    set loads [lmap load $far {lindex $load 0}]
     # port nets and port buffers are held so that the port buffers stay, and are held again after the edit
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
