@@ -189,6 +189,23 @@ The launch side is the same in all of them (1.617 ns at the port). Two causes ad
   register (1.4776 ns) and removes the pessimism of the common path, where OpenROAD's timer takes the early arrival
   (1.3368 ns) with no removal. This leaves 40 ps.
 
+The tie was measured in two more sessions on the same databases and parasitics, each printing the register clock
+arrivals that the constraints' reference search ranks, at full precision:
+
+=====================================  ===========  ===============  ===============  ===============
+Session                                Registers    Mean (ns)        (a) from mean    (b) from mean
+=====================================  ===========  ===============  ===============  ===============
+router's timer, ``eco.odb``            20,514       1.407216854      1.4 fs           3.1 fs
+OpenROAD's timer, sign-off's layout    20,517       1.407172741      not in first 6   0.2 fs
+=====================================  ===========  ===============  ===============  ===============
+
+Five registers lie within 50 fs of the mean in each session, so the choice rests on femtoseconds, on the timers'
+last digits and on the three lockup latches that only the sign-off's search counts. In OpenROAD's timer the choice
+does not move the slack, since it credits no common path to the reference pin. In the router's timer it does, by the
+45 ps above. The difference is in the router's timer and in the reference search that the sign-off command supplies
+to it, and no project file can remove it without changing the constraints that sign-off reads. It stays open as a
+row of ``signoff/pending`` (``flow:timing_correlation``).
+
 The flow reads these two paths 85 ps more pessimistic than sign-off, so it would add hold delay there before sign-off
 needs it; at 0.145 ns they are above the routed hold stage's 0.03 ns margin, and nothing was added. No change was made
 to the constraints, since sign-off reads the same file. The scratch scripts of the three sessions are not committed.
