@@ -8,13 +8,16 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(ODB_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# sign-off's parasitics of the base, one file a corner
+# They are read before the constraints, whose port budgets choose their reference register by the clock arrivals. Read
+# after them, the choice was made on unannotated wires, and the worst scan input path read 0.138 ns below sign-off.
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# sign-off's parasitics of the base, one file a corner
-read_spef -corner slow $::env(SLOW_SPEF)
-read_spef -corner fast $::env(FAST_SPEF)
 
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal met1-met4 -clock met3-met4
