@@ -66,6 +66,25 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $joined cells joined the region they stand in, $returned returned to the region of their loads"
 
+# root cells at the clock pins
+# Without the regions the builder put the ring clock's root buffer at its registers, 650 um from the pin, and left the
+# port to drive the wire up to it. Each clock port's root cell goes back beside its pin.
+set core [$block getCoreArea]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getIoType] ne "INPUT" || [llength [$net getITerms]] != 1} continue
+  set root [[lindex [$net getITerms] 0] getInst]
+  if {![string match clkbuf_* [$root getName]]} continue
+  set pin [$port getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$root getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$root getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+  lassign [$root getLocation] root_x root_y
+  if {abs($root_x - $x) + abs($root_y - $y) > 50 * [$block getDbUnitsPerMicron]} {
+    $root setLocation $x $y
+    puts "clock tree: root [$root getName] of [$port getName] moved beside its pin"
+  }
+}
+
 # constraints against the built tree
 # Port delays count from the registers' mean clock arrival, which the constraints find once the tree stands.
 set ::clock_tree_built 1
