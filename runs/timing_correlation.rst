@@ -203,12 +203,44 @@ Five registers lie within 50 fs of the mean in each session, so the choice rests
 last digits and on the three lockup latches that only the sign-off's search counts. In OpenROAD's timer the choice
 does not move the slack, since it credits no common path to the reference pin. In the router's timer it does, by the
 45 ps above. The difference is in the router's timer and in the reference search that the sign-off command supplies
-to it, and no project file can remove it without changing the constraints that sign-off reads. It stays open as a
-row of ``signoff/pending`` (``flow:timing_correlation``).
+to it, and no project file can remove it without changing the constraints that sign-off reads. On the second base
+it was a row of ``signoff/pending`` (``flow:timing_correlation``).
 
 The flow reads these two paths 85 ps more pessimistic than sign-off, so it would add hold delay there before sign-off
 needs it; at 0.145 ns they are above the routed hold stage's 0.03 ns margin, and nothing was added. No change was made
 to the constraints, since sign-off reads the same file. The scratch scripts of the three sessions are not committed.
+
+Third base
+----------
+
+On the third base (commit a418a59, the clock tree built without the placement regions) the comparison used the
+record run's own timing (``make timing-correlation CORRELATION_DIR=build/signoff/okara_eq`` after
+``make THREADS=8 signoff SIGNOFF_ARGS=--record``)::
+
+     sign-off      flow    diff  endpoint (max, worst 100 of each side)
+        0.881     0.881   -0.3p  u_burst_store.u_left0.rdata1[5]$_DFFE_PP_/SCD
+        1.008     1.007   -1.3p  u_engine_bwd.u_trellis.table_value[47]$_DFF_P_/SCD
+        1.310     1.309   -1.8p  u_engine_bwd.u_trellis.s2_magnitude_q[56]$_DFF_P_/D
+    compared 100 endpoints, largest difference 1.8 ps, 0 over 20 ps
+
+     sign-off      flow    diff  endpoint (min, worst 100 of each side)
+        0.140     0.140   -0.1p  u_ingress.in_data_q[7]$_DFFE_PP0P_/D
+        0.146     0.145   -0.4p  u_ingress.in_data_q[39]$_DFFE_PP0P_/D
+    compared 101 endpoints, largest difference 0.4 ps, 0 over 20 ps
+
+Setup at ss and hold at ff agree within 1.8 ps and 0.4 ps on the worst 100 endpoints of each side, and the make
+target passes. The difference at the ``scan_out`` ports is still there but no longer among the worst 100: the flow
+reads the hold of ``scan_out[7]`` at 0.170 ns and sign-off at 0.283 ns, with
+``u_engine_fwd.u_channel_table.channel[309]`` as sign-off's reference register. The row ``flow:timing_correlation``
+left ``signoff/pending``, since nothing fails under it, and the port difference is listed in the README.
+
+Revision B's ECO round times the base at 9.615 ns in a session of its own, with the sign-off's parasitics of the base
+at ss and ff. Its script read the constraints before the parasitics, so the port budgets chose their reference
+register on unannotated wires, and on the first trial of the third base (commit d8e5fb0) it read the worst endpoint,
+the scan input path into ``u_engine_bwd.u_trellis.table_value[47]``, at +0.066 ns where sign-off read +0.204 ns.
+With the parasitics read first (commit 4b5bbe8) the same session read +0.199 ns at ss and +0.134 ns of hold at ff,
+against sign-off's +0.204 and +0.139 ns. On the second base the same order had read the worst port path 23 ps above
+sign-off (``runs/revb_base_timing.rst``).
 
 Not checked
 -----------
