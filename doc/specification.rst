@@ -781,16 +781,16 @@ Clock tree
 edge, at x = 2,106 um and x = 2,122 um. Each clock has a tree of its own, and
 no cell is shared between them. The figures in this section are late
 arrivals of the rising clock edge with the 5% late derate, from the project's
-clock report (``flow/clock_report.tcl``) on the second base's final layout
-(commit 979146e), read with the sign-off's own parasitics of that layout, as
-*Clock structure of the frozen base* describes for the first base. Figures on
+clock report (``make clock-report``, ``flow/clock_report.tcl``) on the third
+base's final layout (commit a418a59), extracted with the sign-off's rules.
+*Clock structure of the frozen base* describes the first base. Figures on
 an SRAM clock pin or an SRAM path are estimates, because the macros have a
 typical view only.
 
 Root and trunk
 --------------
 
-The root of ``core_clk`` is a ``buf_12`` at the pin. The trunk, 39 cells that
+The root of ``core_clk`` is a ``buf_12`` at the pin. The trunk, 38 cells that
 the tree builder made from the pin to the unit gates and the ungated sinks,
 takes the clock south to the middle of the die. The ungated sinks, about 120
 pins, are the reset and handshake synchronizers of ``u_clock_reset`` and the
@@ -798,15 +798,18 @@ core half of the ring node's synchronizers, and the trunk delays them to the
 latency of the gated registers.
 
 ``ring_clk`` has a tree of 26 cells from its pin, with no gate. It reaches
-the 228 ring-domain registers at 1.454 to 1.465 ns at the slow corner, about
-2.4 ns ahead of ``core_clk``.
+the 228 ring-domain registers at 1.445 to 1.454 ns at the slow corner, about
+2.35 ns ahead of ``core_clk``. The tree builder places each clock's root where
+it balances the tree best, which for ``ring_clk`` was among the ring
+registers, 650 um from the pin. The flow moves every clock port's root cell
+back beside its pin after the tree, so that the port drives a short wire.
 
 Unit clock gates
 ----------------
 
 Global placement puts the four unit gates (see Clock gating) together near
 the middle of the die, between the units (about x 2,250 um, y 1,140 um, the
-merge gate at x 2,487 um, on the second base), and the tree builder moves each
+merge gate at x 2,487 um), and the tree builder moves each
 one when it builds the tree below it. They end near their units' SRAMs: the
 engine gates in the channel between the two rows of their survivor SRAMs, the
 ingress gate in the gap between the burst store pairs, and the merge gate
@@ -818,33 +821,36 @@ to the burst store SRAMs on the west edge, and the routed insertion delay was
 ==========  ===============  ==================  ======  ==============  ==============
 Gate        Cell             Origin (um)         Sinks   CLK, GCLK ss    CLK, GCLK ff
 ==========  ===============  ==================  ======  ==============  ==============
-forward     ``sdlclkp_4``    1,654, 1,860        9,657   1.088, 1.433    0.409, 0.515
-backward    ``sdlclkp_4``    1,938, 555          9,655   1.035, 1.493    0.400, 0.544
-ingress     ``sdlclkp_4``    1,095, 1,210        236     2.047, 2.446    0.754, 0.881
-merge       ``sdlclkp_4``    2,557, 1,238        876     2.365, 2.879    0.886, 1.043
+forward     ``sdlclkp_4``    1,651, 1,860        9,657   1.196, 1.564    0.455, 0.570
+backward    ``sdlclkp_4``    1,942, 555          9,655   1.071, 1.568    0.414, 0.575
+ingress     ``sdlclkp_4``    1,095, 1,210        236     1.765, 2.212    0.661, 0.808
+merge       ``sdlclkp_4``    2,557, 1,232        876     2.560, 3.076    0.968, 1.126
 ==========  ===============  ==================  ======  ==============  ==============
 
 Sinks counts the register and SRAM clock pins below each gate. Because the
-gates sit near the root, their enables are captured 1.6 to 2.7 ns at the slow
+gates sit near the root, their enables are captured 1.6 to 2.8 ns at the slow
 corner before the registers that launch them. That is the price of gating high
 in the tree for the idle limit, and the gates' own setup checks still keep
-1.28 to 2.04 ns of slack.
+1.38 to 1.73 ns of slack.
 
 Branches
 --------
 
 Below each gate the flow's tree builder builds the branch with sink
 clustering, a skew aim of 0.3 ns and a slew aim of 0.15 ns at the slow corner.
-The branches hold 1,966 cells (forward 564, backward 1,289, ingress 48,
-merge 65), most of them inverters of drive 8 to 16. Each branch cell whose
-loads centre in a trellis or merge region is then put back into that region,
-and the drivers of long branches are enlarged.
+The builder keeps its cells out of placement regions, so the flow takes the
+trellis and merge regions off while the tree is built and puts them back
+after it. Each branch cell that stands in a region then joins the region's
+group, and a cell outside every region whose loads centre in one is moved to
+that centre (14 cells on the third base). The branches hold 1,967 cells
+(forward 564, backward 1,290, ingress 48, merge 65), most of them inverters,
+and the drivers of long branches are enlarged after the tree.
 
 SRAM clock pins hang below their unit's gate. Port 0 of the burst store runs on
 the ingress branch and port 1 on the reading engine's branch, the survivor
 SRAMs on their engine's branch and the LLR store on the merge branch. No step
 of the flow balances the SRAM clock pins on their own. Each read port's clock
-pin lands between 0.31 ns before and 0.53 ns after the mean of the registers
+pin lands between 0.16 ns before and 0.19 ns after the mean of the registers
 that capture its read data.
 
 The ingress port registers hang on the ingress branch and the ring port
@@ -859,21 +865,24 @@ Insertion delay
 =============================  ======  =====================  =====================
 Sinks                          Pins    ss, min to max (ns)    ff, min to max (ns)
 =============================  ======  =====================  =====================
-``core_clk`` registers         20,514  3.427 to 4.738         1.309 to 1.792
-forward trellis registers      6,894   3.668 to 4.738         1.398 to 1.792
-backward trellis registers     6,894   3.627 to 4.442         1.388 to 1.658
-SRAM clock pins                26      3.395 to 4.040         1.284 to 1.489
-ingress port registers         58      3.734 to 4.187         1.369 to 1.523
-egress port registers          104     3.903 to 4.029         1.432 to 1.466
-``ring_clk`` registers         228     1.454 to 1.465         0.577 to 0.605
-ring port registers            18      1.458 to 1.461         0.586 to 0.588
+``core_clk`` registers         20,514  3.302 to 4.152         1.252 to 1.552
+forward trellis registers      6,894   3.453 to 3.811         1.296 to 1.425
+backward trellis registers     6,894   3.735 to 4.109         1.413 to 1.552
+SRAM clock pins                26      3.418 to 4.117         1.293 to 1.503
+ingress port registers         58      3.586 to 3.683         1.333 to 1.358
+egress port registers          104     4.071 to 4.103         1.502 to 1.514
+``ring_clk`` registers         228     1.445 to 1.454         0.559 to 0.586
+ring port registers            18      1.450 to 1.454         0.569 to 0.570
 =============================  ======  =====================  =====================
 
-The mean ``core_clk`` register latency is 3.907 ns at the slow corner and
-1.478 ns at the fast corner. The spread between registers is 1.311 ns and
-0.483 ns, most of it inside the two engine branches. The worst slew in the tree
-is 0.646 ns at the slow corner, on a branch cell's input, and 0.159 ns at a
-register clock pin.
+The mean ``core_clk`` register latency is 3.796 ns at the slow corner and
+1.423 ns at the fast corner. The spread between registers is 0.850 ns and
+0.301 ns. Inside each trellis it is 0.36 to 0.37 ns at the slow corner, and
+most of the rest lies between the two engine branches, whose trellis registers
+are 0.26 ns apart on average. On the second base, built with the regions in
+place, the spread was 1.300 ns, 1.05 ns of it inside the forward trellis. The
+worst slew in the tree is 0.646 ns at the slow corner, on a branch cell's
+input, and 0.163 ns at a register clock pin.
 
 Skew budget
 -----------
@@ -886,18 +895,18 @@ delay on the parts of the two clock paths that are not shared, and the common
 part is given back as reconvergence pessimism.
 
 The trellis stage budget (see Trellis hardware) allows 0.1 ns of clock OCV
-and no latency difference. On the second base's worst register-to-register
-setup path by the clock report (``u_engine_fwd.u_trellis.s3_candidate[77]`` to
-``sv_diff[19]``, +0.548 ns) the capture clock arrives 0.52 ns before the launch
-clock, and the derates take their share of the clock paths that the two do not
-share. Both come out of the 0.4 ns setup margin that revision A's timing
-repair keeps.
+and no latency difference. On the third base's worst register-to-register
+setup path by the clock report (``u_engine_fwd.u_trellis.s1_survivor_q[65]`` to
+``s2_magnitude_q[9]``, +0.973 ns) the capture clock arrives 0.09 ns after the
+launch clock, and the derates take their share of the clock paths that the two
+do not share. Both come out of the 0.4 ns setup margin that revision A's
+timing repair keeps.
 
 Port budgets count from the mean clock arrival at the port registers (see
 Clocks), so the latency of the port branches uses none of the 3.8, 4.8 and
 22 ns budgets. Only a port register's distance from that mean does, and the
 sign-off's clocks check bounds it at 0.5 ns in a design with SRAMs. The
-second base measures 0.291 ns.
+egress registers stand 0.30 ns after the mean.
 
 Hold is checked with 0.05 ns of uncertainty, and a path whose capture clock
 arrives after its launch clock gives up that difference in full. The timing
@@ -907,15 +916,14 @@ Skew on purpose
 ---------------
 
 No skew is used on purpose. The flow sets no clock latency on a pin and has no
-useful-skew step, and the builder's skew aim of 0.3 ns is there so that the
-builder does not spend skew on data paths. Where the latency spread falls on
-the setup-critical trellis stages, it mostly works against them. Of the
-trellis paths within 1.0 ns of failing at the slow corner, 14 of 105 have the
-capture clock later than the launch clock, none of them on the worst stage
-(forward S3 into ``sv_diff``). At the fast corner the same spread is, by
-estimate, what forces 563 of the 936 hold buffers. *Clock structure of the
-frozen base* has the analysis by unit and stage for the first base, with the
-gain estimated for a later revision.
+useful-skew step, and the builder's skew aim of 0.3 ns bounds what it may
+spend on data paths. The builder reports that it found nothing to gain by skew
+on purpose. On the third base four trellis paths lie within 1.0 ns of failing
+at the slow corner, and the latency difference helps all four, by 0.02 to
+0.09 ns. At the fast corner the spread is, by the clock report's estimate, what
+forces 246 of the 476 hold buffers (527 of 936 on the second base). *Clock
+structure of the frozen base* has the analysis by unit and stage for the first
+base.
 
 The clock tree topology is frozen with revision A's layout, and revision B
 must meet every target on the same tree, the ``out_*`` budget at 9.615 ns
@@ -965,7 +973,7 @@ fill cells, decap cells and antenna diodes, because those carry no logic and
 the fill is placed again in every round. Clock tree cells, clock gates and the
 13 SRAMs are counted, since each is an instance of the netlist. An instance is
 added if its name is new, resized if its cell changed, and moved if its place
-or orientation changed. The second base holds 147,014 counted instances, so a
-round may add or resize at most 4,410 and move at most 7,350 (both rounded
-down); the first base held 144,529. The same count stands in the revision B
+or orientation changed. The third base holds 142,812 counted instances, so a
+round may add or resize at most 4,284 and move at most 7,140 (both rounded
+down); the second base held 147,014 and the first 144,529. The same count stands in the revision B
 sign-off goals on the frozen figures.

@@ -70,24 +70,88 @@ burst store read registers                  5.00 to 5.20 ns     3.22 to 3.43 ns
 typical clock pins over 150 ps              7,864 (229 ps)      39 (155 ps)
 ==========================================  ==================  ===================
 
+Third base: the tree built without the placement regions
+--------------------------------------------------------
+
+On the second base the register latency at the slow corner spread over 1.30 ns after routing, 1.05 ns of it inside
+the forward trellis, and by the clock report about 560 of the 936 hold buffers were there only because of the spread.
+The tree builder's own log showed where it began::
+
+    [INFO CTS-0901]  Latency 3423.2 - 4095.5 ps, skew 672.3 ps, largest slew at a register 314.1 ps, wire 429110 um
+    clock tree: 1096 cells returned to the region of their loads
+
+The builder keeps its cells out of every placement region, because they are not in a region's group, so the cells
+that drive the trellis registers stood outside the trellis regions, and ``flow/clock_tree.tcl`` then moved 1,096 of
+them into the regions after the builder had balanced the tree. Five trials from the second base's placed database
+looked for the cause (``make THREADS=8 route-check`` in a separate checkout, the builder's figures from its log):
+
+=====  ==========================================  ==========  =========  ========  ===========  ====================
+Trial  Change from the second base                 Builder     Builder    Tree      Hold cells   Routed setup, ss
+                                                   latency     skew       wire      at the tree  (route check)
+=====  ==========================================  ==========  =========  ========  ===========  ====================
+base   none                                        3.42-4.10   672 ps     429 mm    582          +0.336 ns
+1      ``-max_skew 0.1`` for the builder           4.00-4.99   996 ps     410 mm    823          -1.199 ns
+2      ``-max_skew 0.42``, the builder's hint      3.42-4.10   672 ps     429 mm    not run      not run
+3      the router's tree evening step after the    as base     950 to     as base   not read     not run
+       cells were moved into the regions                       942 ps
+4      regions soft while the tree is built        3.42-4.10   672 ps     429 mm    not run      not run
+5      regions taken off while the tree is built   3.55-3.66   115 ps     295 mm    300          +0.434 ns
+=====  ==========================================  ==========  =========  ========  ===========  ====================
+
+A tighter skew bound made the builder's tree worse, and a looser one gave the same tree, since the builder found
+nothing to gain by skew on purpose. The evening step, given the tree after the cells had been moved, found a skew of
+950 ps in the estimate (the moves and the driver sizing after them had added about 280 ps to the builder's 672) and
+took out 8 ps. With the regions
+made soft the builder still kept its cells out of them. With the regions taken off, the builder placed 1,297 of its
+cells inside the regions by itself and only 14 had to be moved. The hold cells column counts the hold buffers of the
+repair after the tree. Trials 2 to 4 were stopped once the tree had been read.
+
+``flow/clock_gates.tcl`` now takes the regions off before the tree is built, and ``flow/clock_tree.tcl`` puts them
+back, adds each tree cell that stands in a region to its group and moves only those outside every region whose loads
+centre in one. Trial 5 failed the route check on slew (0.744 ns, above 95% of the limit) on one ``scan_en`` branch
+that the routed slew repair could not mend in three passes; the repair's rule was corrected
+(``runs/route_slew_repair.rst``, Third base), and the trial then passed with a worst slew of 0.700 ns.
+
+Without the regions the builder also put the ring clock's root buffer among the ring registers, 650 um from the
+``ring_clk`` pin, so that the port drove 718 um of wire with an antenna diode on it (0.56 ns of slew at the slow corner,
+and the ring latency up from 1.43 to 1.73 ns). The clock tree hook now moves each clock port's root cell back beside
+its pin (trial 6, 76 um from the pin after legalizing, 82 um of port wire). Trial 6 is the third base. The routed
+trials, read by the clock report on their routed databases with extracted parasitics:
+
+==============================================  ===============  ===============  ===============
+Slow corner, routed, 5% late derate             Second base      Trial 5          Third base
+==============================================  ===============  ===============  ===============
+``core_clk`` register latency                   3.349-4.649 ns   3.306-4.137 ns   3.302-4.152 ns
+forward trellis registers                       3.598-4.649 ns   3.457-3.811 ns   3.453-3.811 ns
+backward trellis registers                      3.523-4.349 ns   3.739-4.111 ns   3.735-4.109 ns
+``ring_clk`` registers                          1.423-1.433 ns   1.728-1.738 ns   1.445-1.454 ns
+worst trellis setup, forward and backward       0.406, 0.622 ns  0.743, 0.862 ns  0.973, 0.994 ns
+trellis paths below 1.0 ns                      747              39               4
+hold buffers, all stages (fast corner report)   936              468              476
+worst register clock pin slew                   0.169 ns         0.165 ns         0.163 ns
+``ring_clk`` port slew                          0.102 ns         0.560 ns         0.140 ns
+route check setup, ss / hold, ff (ns)           +0.336 / +0.124  +0.434 / +0.139  +0.881 / +0.140
+global route overflow, full / last update       12 / 5           16 / 6           21 / 20
+==============================================  ===============  ===============  ===============
+
+The spread of the engine branches fell to a third, and the hold buffers to half. Both trials keep the gates at the
+second base's origins, since the builder moves each gate to the root of the branch that it builds below it. Moving
+the ring root changed every repair after it, and the third base's global route left more edges over the reserved
+capacity in the same forward trellis cluster (``runs/route_global_congestion.rst``, run 13), which detailed routing
+cleared. The whole sign-off of the third base is in ``runs/signoff_runs.rst``.
+
 Not done
 --------
 
-- The gates are not at their units' centres, and the trunk is the builder's own, for the reasons above.
-- The rows "where global placement put them" name where the builder starts from. The builder then moves the gates:
-  on the second base, rebuilt from an empty folder, all four stand near x 2,250 um, y 1,140 um in
-  ``build/flow/place/placed.odb`` and at the origins of the specification's table (Clock tree, Unit clock gates) in
-  ``build/flow/cts/cts.odb``.
-- The egress registers sit at 3.46 to 3.54 ns, not at 2.8 ns. A branch that short would put them about 0.7 ns before
-  the mean arrival, beyond the 300 ps that sign-off allows port registers. The whole tree would have to come down to
-  reach it.
-- The tree is balanced by the builder alone, without a step of its own for the SRAMs. Their clock pins (3.04 to
-  3.61 ns) land within 0.15 ns of the mean of their read registers (3.21 to 3.60 ns).
-- Skew is not within the 0.3 ns bound. The builder reports 762 ps of skew in its estimate, and the register
-  latencies span 0.8 ns between the 1st and 99th percentile, most of it on the trellis stage registers that the
-  builder and the repair skewed on purpose.
-- 39 register clock pins remain above 150 ps at the typical corner (worst 155 ps), so sign-off's clocks check
-  will fail on clock slew. It was not run here. The tree builder's result moves with every change of the repair
-  after it, and no setting tried held every pin below the limit.
-- ``ring_clk`` has its own tree of 41 buffers (latency 1.43 to 1.45 ns in the estimate, 17 ps skew). Its registers
-  stand where placement put them, and the flow does not hold them to the north edge.
+- The gates are not placed by a rule of the project's. The builder moves each gate to the root of the branch below it,
+  and the gates end at the same origins on the second and third bases.
+- No step balances the SRAM clock pins on their own. On the third base each read port's clock pin lands between
+  0.16 ns before and 0.19 ns after the mean of the registers that capture its read data (0.33 before and 0.46 after
+  on the second base).
+- The egress registers sit at 4.07 to 4.10 ns, 0.30 ns after the mean register arrival, within the 500 ps that sign-off
+  allows port registers in a design with SRAMs.
+- The register latency still spreads over 0.85 ns at the slow corner across the whole clock, most of it between the
+  two engine branches (forward trellis 3.45 to 3.81 ns, backward 3.74 to 4.11 ns), which the builder does not balance
+  against each other more closely.
+- ``ring_clk`` has its own tree of 26 cells. Its registers stand where placement put them, and the flow does not hold
+  them to the north edge.

@@ -3,12 +3,13 @@ Global route: congestion at the trellis clusters and the LLR store
 
 Revision B's ECO rounds reroute the base database incrementally, so every global route ahead of detailed routing
 should end without overflow: the full route and each incremental update inside the global-route stage (after
-repair_design, after repair_timing and after the last recovery). Every run below left some gcell edges one track over
+repair_design, after repair_timing and after the last recovery). Every run below left some gcell edges one or two tracks over
 the reserved capacity, each with free tracks left, and detailed routing cleared them every time with no violation. The
 second base (run 10, commit 979146e) cleared the LLR store's corners, and its global route left 12 edges after the
 full route and 5 after the last update, all of them but one after the full route in the forward trellis region's
-densest cluster (x 2,500 to 2,700 um, y 2,100 to 2,300 um), against 10 and 30 in the first base. The overflow is not
-zero, so this item is open.
+densest cluster (x 2,500 to 2,700 um, y 2,100 to 2,300 um), against 10 and 30 in the first base. The third base
+(run 14, commit a418a59), which changes only the clock tree, left 21 and 20 in the same cluster. The overflow is not
+zero, so this item is open and listed in ``signoff/pending`` as ``flow:global_route``.
 
 Congestion map
 --------------
@@ -17,8 +18,9 @@ Congestion map
 against the reserved capacity in each 6.9 um gcell (blue low, yellow at about the capacity, red above), the SRAMs in
 grey, the three placement regions outlined in white, and in magenta every gcell that the router reported over after
 the full route or after an incremental update. The guides overlap within a net, so the picture reads higher than
-the router's own usage and serves to locate congestion, not to count it. The committed picture is of the second
-base (run 10 below, commit 979146e); the picture of the first base (run 0) is in the history at commit b3b66cc.
+the router's own usage and serves to locate congestion, not to count it. The committed picture is of the third
+base (run 14 below, commit a418a59). The second base's picture (run 10) is in the history at commit b8a724c and the
+first base's (run 0) at commit b3b66cc.
 
 Where
 -----
@@ -139,6 +141,9 @@ Run  Change from run 10                                         Full  Design  Ti
      ``-few_cells``, which changes only cells of failing paths
 12   partial placement blockages at 70% over the box and its    9     40      51      28    +0.117
      mirror in the backward region, for global placement only
+13   clock tree built with the placement regions taken off      16    9       6       6     not read
+14   13 with the clock ports' root cells beside their pins      21    122     20      20    +0.933
+     (third base)
 ===  =========================================================  ====  ======  ======  ====  ==============
 
 Slow max is the global-route stage's own timing (``build/flow/grt/timing.rpt``, the flow's estimate from global
@@ -151,6 +156,13 @@ overflow to 9 edges, but the cells that they pushed out made a new cluster west 
 x 2,305 um, y 2,249 um), and the incremental updates after the repairs left 40, 51 and 28 edges. The detailed placer
 treats a partial blockage as a hard one (the first try of run 12 stopped on 3,023 tap cells under it), so the
 blockages were taken out after global placement, and the later repairs then had the box to themselves.
+
+Runs 13 and 14 came from the clock tree work of ``runs/route_clock_tree.rst`` (trials 5 and 6), which leaves placement
+as it was. Run 14 is the third base (commit a418a59). Its full route left 21 edges, and all but one of the gcells
+that the router reported lie in the forward cluster. The incremental update after the design repair left 122, and the
+updates after the timing repair and after the last recovery left 20. Each edge is one or two tracks over with free
+tracks left, and detailed routing cleared them. The overflow follows the repairs, which change with every change before them, as runs
+13 and 14 show for one moved buffer.
 
 So the LLR store's corners were cured at their cause, and the forward trellis cluster is left. It is the part of the
 trellis where the add-compare-select stages and the branch-metric tables meet, and its wiring needs more tracks than

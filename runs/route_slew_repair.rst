@@ -90,6 +90,27 @@ what is left, up to three passes. One trial placement (``runs/route_global_conge
 pass buffered 20 nets, the worst at 0.780 ns, the second found none over the bar, and no SRAM output was over its
 bar in either.
 
+Third base
+----------
+
+The trial of the third base's clock tree (``runs/route_clock_tree.rst``, trial 5) failed the route check on slew.
+One ``scan_en`` net drove a second ``bufbuf_16`` 3 um from its driver and seven scan flops 1.2 mm south of it. Each
+pass put its buffer halfway to the centre of all eight loads, so the new buffer drove a wire back north to the load
+beside the driver, and three passes left 0.753 ns, 0.744 ns after the hold stage::
+
+    eco: scan_net_1492, 0.7029 ns at 8 loads, buffer eco_slew59268 at 2865.9 977.4
+    eco: eco_slew50139, 0.7645 ns at 8 loads, buffer eco_slew59269 at 2863.7 719.1
+    eco: eco_slew50140, 0.7511 ns at 8 loads, buffer eco_slew59270 at 2862.3 590.0
+
+Now a load that is nearer the driver than the new buffer stays on the driver, and the buffer goes halfway to the
+centre of the loads that it takes, found again up to twice while that set changes. A net whose loads are all far away gets
+the buffer where it did before. On the same routed trial one pass took the net under the bar::
+
+    eco: scan_net_1492, 0.7029 ns at 7 loads, buffer eco_slew59268 at 2865.5 902.9
+    eco: after the repair, worst slew 0.6677 ns, 0 nets over 0.675 ns, 0 SRAM outputs over 0.02480 pF
+
+The route check then passed with a worst slew of 0.700 ns after the hold stage.
+
 Slew margin after the tree
 --------------------------
 
