@@ -172,8 +172,9 @@ marked planned.
        ``out_*`` timing at 9.615 ns after the clock tree is built.
      - sign-off clocks check (fifth run), ``out_*`` timing at 9.615 ns
        after the clock tree (``make out-budget-b``, +0.855 ns setup), and
-       revision B's whole sign-off run. The routed base keeps the egress registers at 3.7 to
-       3.9 ns of latency, near the mean, not on a short branch
+       revision B's whole sign-off run. The third base keeps the egress registers at 4.07 to
+       4.10 ns of latency at the slow corner, 0.30 ns after the mean, not on a short branch, and meets
+       ``out_*`` at 9.615 ns with +0.802 ns setup
    * - S5
      - With ``out_ready`` registered the egress sees a stop one cycle late,
        so it either drops a beat that the receiver did not take or has to

@@ -55,8 +55,8 @@ an input, and with the clock source latency set to zero. Every model is
 written with only its own corner loaded. The recipe then fails unless every
 output's clock-to-output and each clock's insertion delay fall from the slow
 model through the typical one to the fast one. In ``build/handoff/a`` the
-output arcs span 2.131 to 6.132 ns at ss, 1.141 to 3.281 ns at tt and 0.749 to
-2.151 ns at ff. Every corner's model uses the SRAMs' typical view (see
+output arcs span 2.906 to 6.476 ns at ss, 1.573 to 3.512 ns at tt and 1.054 to
+2.330 ns at ff. Every corner's model uses the SRAMs' typical view (see
 `SRAM estimates`_).
 
 The sizes of revision A in ``build/handoff/a`` are:
@@ -64,18 +64,18 @@ The sizes of revision A in ``build/handoff/a`` are:
 ==========================  ============
 File                        Bytes
 ==========================  ============
-``okara_eq.gds``            252,062,276
-``okara_eq.lef``            75,292
-``okara_eq.v``              31,380,422
-``okara_eq_power.v``        92,263,801
-``okara_eq_slow.lib``       337,317
-``okara_eq_typical.lib``    360,076
-``okara_eq_fast.lib``       362,956
-``okara_eq_slow.spef``      264,780,503
-``okara_eq_typical.spef``   257,899,665
-``okara_eq_fast.spef``      247,797,361
-``okara_eq_func.sdc``       66,302
-``okara_eq_shift.sdc``      71,764
+``okara_eq.gds``            242,777,852
+``okara_eq.lef``            73,356
+``okara_eq.v``              31,232,822
+``okara_eq_power.v``        91,858,435
+``okara_eq_slow.lib``       333,844
+``okara_eq_typical.lib``    356,773
+``okara_eq_fast.lib``       361,923
+``okara_eq_slow.spef``      256,448,776
+``okara_eq_typical.spef``   249,670,198
+``okara_eq_fast.spef``      240,031,119
+``okara_eq_func.sdc``       65,576
+``okara_eq_shift.sdc``      71,026
 ==========================  ============
 
 
@@ -135,16 +135,16 @@ much against the chip's own registers that exchange data with it.
 ================  ===============  ==================  ===============
 Arc (ns)          ss (``slow``)    tt (``typical``)    ff (``fast``)
 ================  ===============  ==================  ===============
-``core_clk`` min  2.961            1.609               1.072
-``core_clk`` max  3.980            2.203               1.484
-``ring_clk`` min  1.167            0.669               0.457
-``ring_clk`` max  1.372            0.784               0.536
+``core_clk`` min  3.049            1.701               1.159
+``core_clk`` max  3.859            2.124               1.445
+``ring_clk`` min  1.183            0.684               0.475
+``ring_clk`` max  1.215            0.709               0.501
 ================  ===============  ==================  ===============
 
-These are the figures of ``build/handoff/a/views_check.txt``. The views of
-revision B (``build/handoff/b/views_check.txt``, from ECO round 1 at commit
-f8d611b) give the same insertion delays to the picosecond, because the round
-resized 11 data-path cells and left the clock tree as it was.
+These are the figures of ``build/handoff/a/views_check.txt`` of the third
+base (commit a418a59). The views of revision B
+(``build/handoff/b/views_check.txt``) give the same figures, because ECO round 1
+changed no cell on the third base.
 
 
 Supply and keep-out

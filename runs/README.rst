@@ -324,6 +324,33 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - not run
      - 113,792
      - ``route_global_congestion.rst``
+   * - trial: clock tree with ``-max_skew 0.1`` on the second base
+     - route check
+     - -1.199
+     - not read
+     - +0.122
+     - not read
+     - 0
+     - 113,792
+     - ``route_clock_tree.rst``
+   * - trial: clock tree built with the placement regions taken off (trial 5)
+     - route check
+     - +0.434
+     - 0
+     - +0.139
+     - 16 edges (6 after repair)
+     - 0
+     - 113,792
+     - ``route_clock_tree.rst``
+   * - third base, commit a418a59: trial 5 with the clock roots beside their pins
+     - whole sign-off, both levels
+     - +0.881 (A), +0.650 at 9.615 ns
+     - 0
+     - +0.101 (shift, ff)
+     - 21 edges (20 after repair)
+     - 0
+     - 113,792
+     - ``signoff_runs.rst``
 
 Routed base: partial sign-off
 -----------------------------
@@ -349,7 +376,7 @@ Mutants
 ``make mutants`` (``--only mutants,coverage``) at commit 9b66b8a's RTL, with the saturate set's start-state sweep and
 the bench's limit checks on burst interval and latency: 26 of 30 mutants caught over all modules (bar 26) and 18 of
 20 in control logic (bar 14), against 26 and 15 before them. Coverage passes its 90% bars. ``mutant_survivors.rst``
-has both runs and the written arguments for the five survivors that remain: the status and configuration holding
+has both runs and the written arguments for the six survivors that remain (mutants 1, 3, 14, 23, 90 and 109): the status and configuration holding
 registers, the step counter's upper bit in a compare that the prefilter already bounds, an extra port-0 read on the
 survivor buffer that is not traced back, and the ingress clock gate's enable held at 1. None of them changes an LLR
 or a register read beyond what the specification allows.

@@ -14,6 +14,10 @@ flag. Excerpt of its report::
 Survivors
 =========
 
+The sign-off runs of the second and third bases (the release run at commit 7fb93e8 and the record run at commit
+d8e5fb0) name the same six survivors, 1, 3, 14 and 23 over all modules and 90 and 109 in control logic. The draw
+numbers the step count mutant 3, where this record gave it as 2.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 30 32 30
@@ -26,7 +30,7 @@ Survivors
      - ``u_ring.u_status_sync.hold_aborted_q``
      - loads in every core cycle
      - not visible at the ports, see below
-   * - 2
+   * - 3
      - ``u_engine_fwd.u_control.go``
      - ``steps[4]`` stuck at 0 in ``steps <= LAST_STEP``
      - equivalent, see below
@@ -94,7 +98,7 @@ rule that held data stays stable while the other domain samples it, which matter
 bits skewed across the capture edge. Zero-delay simulation cannot show this, and the mutant check simulates a
 flattened netlist in which no bench can name these registers.
 
-Step count (2). With bit 4 read as 0, a count of 61 compares as 45, so the step count no longer stops ``go`` after the
+Step count (3). With bit 4 read as 0, a count of 61 compares as 45, so the step count no longer stops ``go`` after the
 last step, and every count up to 60 gives the same result as before. ``go`` also needs ``z_ready``. The prefilter
 makes one prefiltered sample for each step from 0 to 60, because ``prefilter_step`` stops at 60 and is cleared only
 when a burst is taken, and each ``go`` consumes one. ``z_ready`` is therefore 0 from the 61st step until the engine

@@ -94,3 +94,30 @@ channel table                                 0          \-                   \-
 The register-to-register paths keep more: by the clock report on the sign-off's SPEF at 10 ns, the worst is
 +0.548 ns (forward trellis S3 into ``sv_diff``), about +0.16 ns at 9.615 ns. The first base had +0.023 ns at 9.615 ns
 on trellis stage S1 to S2.
+
+Third base
+----------
+
+``make signoff`` at commit a418a59 timed the third base's final layout at 9.615 ns the same way
+(``make eco-b-base-timing``, into ``build/signoff_b_timing``). All 8 checks that it ran passed::
+
+    figures: period_ns=9.615 setup_slack_ns=0.65031 hold_slack_ns=0.10055 timed_endpoints=86419 exceptions=9 excepted_endpoints=164 max_delays_ns=9.615
+
+===============================  =====================  =====================
+Sign-off item                    Worst slack (ns)       Failing endpoints
+===============================  =====================  =====================
+setup, func, ss                  +0.650                 0 (TNS 0)
+setup, func, tt                  +2.573                 0
+setup, func, ff                  +3.191                 0
+hold, func, ss                   +0.543                 0
+hold, func, ff                   +0.140                 0
+hold, shift, ff                  +0.101                 0
+recovery, func, ss               +1.898                 0
+===============================  =====================  =====================
+
+No endpoint fails at 9.615 ns, and none is under the round's 0.15 ns margin, so the failing set by class is empty.
+The worst setup path at the slow corner is again a scan input in the functional mode (``scan_in[0]`` into
+``u_burst_store.u_left0.rdata1[5]``, +0.650 ns), and the worst register-to-register path is the forward trellis
+S1 to S2 stage (``s1_survivor_q[65]`` to ``s2_magnitude_q[9]``, +0.762 ns). The ECO session's own timer read +0.646 ns
+at ss and +0.136 ns of hold at ff, 4 ps from the sign-off, after its script was made to read the parasitics before the
+constraints (``runs/timing_correlation.rst``, Third base).

@@ -147,3 +147,27 @@ RTL and to the base's netlist, its chains shift (8 chains, 2,657 shift cycles), 
 (1.967 mW idle against 195.440 mW), and ``out_*`` is met (+0.815 ns setup, +0.960 ns hold at ``out_ready``).
 ``okara_eq_b`` gave SIGNOFF PASS with 30 checks passed, setup +0.136 ns at the slow corner and hold +0.125 ns
 (``runs/signoff_runs.rst``, second base).
+
+Round 1 on the third base
+-------------------------
+
+``make signoff`` at commit a418a59 ran the same script on the third base, after the script had been made to read the
+sign-off's parasitics before the constraints (``runs/timing_correlation.rst``, third base). The base had no endpoint
+under the round's 0.15 ns margin at 9.615 ns, and the round changed nothing::
+
+    round: base at 9.615 ns
+    round: slow setup wns 0.646 tns 0.000 hold wns 0.545
+    round: fast setup wns 3.191 tns 0.000 hold wns 0.136
+    round: 0 cells added or resized
+    round: wiring removed from 0 nets
+
+The change report of ``make eco-b-changes`` against the third base's final DEF::
+
+    base: 637677 instances, 142812 counted (taps, fill, decap and antenna diodes left out)
+    added or resized 0 of 142812 (0.000 %), limit 3.0 % = 4284: pass
+    moved 0 of 142812 (0.000 %), limit 5.0 % = 7140: pass
+
+Revision B is therefore revision A's layout with its own constraints at 9.615 ns and its own views. Its supply wires,
+both equivalence proofs, scan shift, power ratio (1.07% at 9.615 ns) and ``out_*`` check passed, and ``okara_eq_b``
+gave SIGNOFF PASS with 30 checks passed, setup +0.650 ns at the slow corner and hold +0.101 ns
+(``runs/signoff_runs.rst``, record run of the third base).

@@ -457,3 +457,59 @@ instances), supply wires unchanged (75,329 on ``VGND``, 77,089 on ``VPWR``), bot
 pass, power ratio 1.01% (1.967 mW against 195.440 mW), ``out_*`` met. Every figure equals the record run's. The
 hand-off views' clock-to-output spans 2.944 to 6.278 ns in the slow view and 1.066 to 2.241 ns in the fast one, each
 corner written in a session of its own (``build/handoff/a/views_check.txt``). This run is Release 2.0.
+
+Record run of the third base
+----------------------------
+
+The third base changes the clock tree only (``route_clock_tree.rst``, third base). A first record run at commit
+d8e5fb0, with the regions taken off but the ring clock's root left where the builder put it, gave SIGNOFF PASS on
+``okara_eq`` (29 passed, setup +0.435 ns, hold +0.139 ns) and passed revision A's own checks. It was stopped during
+revision B, because its ECO round read the worst port path 138 ps below sign-off and resized one cell for it
+(``timing_correlation.rst``, third base), and because its ring clock root stood 650 um from the pin. Both were
+mended (commits 4b5bbe8 and a418a59), and that layout is not kept.
+
+``make THREADS=8 signoff SIGNOFF_ARGS=--record`` then ran at commit a418a59 in a fresh clone from an empty build
+folder. It rebuilt revision A (``final.def`` MD5 249a7791..., the same as the routed trial 6 before it), signed off
+``okara_eq``, ran revision A's own checks, ran ECO round 1, built revision B's views, signed off ``okara_eq_b`` and ran
+revision B's own checks. It took 2 h 4 min (``/usr/bin/time``), with a peak resident size of 27.4 GB, and ended with
+status 0. CI (``.ci/run`` with an empty home folder) ran on the same commit beside it and passed in 21 min 31 s.
+
+Verdicts::
+
+    PASS  drc          3 of 3 items passed, 2527 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS okara_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  frozen       6 of 6 items passed, 689 s
+    PASS  drc          3 of 3 items passed, 3146 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS okara_eq_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup and hold slack in ns, worst over all paths:
+
+==============================  =====================  =====================
+Item                            Revision A, 10 ns      Revision B, 9.615 ns
+==============================  =====================  =====================
+setup, func, ss / tt / ff       +0.881 / +2.840 /      +0.650 / +2.573 /
+                                +3.383                 +3.191
+hold, func, ff                  +0.140                 +0.140
+hold, shift, ff                 +0.101                 +0.101
+power on the workload, tt       299.83 mW              309.06 mW
+static IR drop                  0.080% (1.436 mV)      0.081% (1.463 mV)
+port skew                       0.322 ns               0.322 ns
+clock pin slew, tt              97.0 ps                97.0 ps
+==============================  =====================  =====================
+
+Project checks of revision A: route check pass (slow max +0.881 ns, fast min +0.140 ns, worst slew 0.677 ns with the
+test controls free), scan shift pass (8 chains, 2,657 shift cycles), four-state check pass (4,722 core and 944 ring
+samples), both equivalence proofs pass, power ratio 1.08% (1.980 mW against 183.703 mW), ``out_*`` at 9.615 ns met
+(+0.802 ns setup, +0.885 ns hold). Project checks of revision B: change count pass (nothing added, resized, moved or
+removed of 142,812 counted instances), supply wires unchanged (75,329 on ``VGND``, 77,089 on ``VPWR``), both
+equivalence proofs pass, scan shift pass, power ratio 1.07% (2.042 mW against 191.040 mW), ``out_*`` met. The
+hand-off views' clock-to-output spans 2.906 to 6.476 ns in the slow view and 1.054 to 2.330 ns in the fast one, each
+corner written in a session of its own (``build/handoff/a/views_check.txt``), and revision B's views give the same
+figures. ``make timing-correlation CORRELATION_DIR=build/signoff/okara_eq`` on the same build passed (1.8 ps and 0.4
+ps). The worst hold is now in shift mode at ff (+0.101 ns, against +0.125 ns on the second base); the routed hold
+stage keeps 0.03 ns.
+
+Not run on the third base: a release run, and a rebuild on another machine.
