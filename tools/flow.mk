@@ -116,7 +116,8 @@ floorplan: $(FLOORPLAN_DIR)/floorplan.def
 
 # the placement hooks: the scan stitch sources the reset trees, and the detailed placement hooks join cells to their
 # regions and repair the nets that legalizing stretched
-PLACE_HOOKS := $(wildcard flow/scan_stitch.tcl flow/reset_tree.tcl flow/region_members.tcl flow/place_repair.tcl)
+PLACE_HOOKS := $(wildcard flow/compare_select_room.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/region_members.tcl \
+	flow/place_repair.tcl)
 $(PLACE_DIR)/inputs.sha: FORCE $(FLOORPLAN_DIR)/inputs.sha
 	$(call settings_before,clock tree)
 	$(call content_stamp,$(TOOL_VERSIONS) $(PLACE_HOOKS),$(FLOORPLAN_DIR)/inputs.sha $(@D)/settings.mk $(PLACE_HOOKS))
@@ -222,10 +223,18 @@ $(GRT_DIR)/inputs.sha: FORCE $(CTS_DIR)/inputs.sha $(SRAM_ANTENNA_LEFS)
 
 $(GRT_DIR)/grt.def: $(GRT_DIR)/inputs.sha $(CTS_DIR)/cts.def
 	$(call SEED_STAGE,$(CTS_DIR)/cts,4_cts)
+	rm -f $(LATE_REPORTS)/congestion*.rpt $(@D)/congestion*.rpt $(@D)/overflow.txt $(@D)/stale_reports.txt
 	$(ORFS_LATE_MAKE) do-5_1_grt > $(@D)/grt.log 2>&1 || { tail -40 $(@D)/grt.log; exit 1; }
 	cp $(LATE_RESULTS)/5_1_grt.odb $(@D)/grt.odb
 	cp $(LATE_RESULTS)/5_1_grt.sdc $(@D)/grt.sdc
-	cp $(LATE_REPORTS)/congestion.rpt $(LATE_REPORTS)/congestion_post_*.rpt $(LATE_REPORTS)/grt_antennas.log $(@D)/
+	python3 scripts/grt_overflow.py $(@D)/grt.log --stale $(@D)/stale_reports.txt > $(@D)/overflow.txt \
+	  || { cat $(@D)/overflow.txt; exit 1; }
+	cat $(@D)/overflow.txt
+	# a route without overflow writes no full report, and its updates write an earlier route's markers
+	for report in $(LATE_REPORTS)/congestion.rpt $(LATE_REPORTS)/congestion_post_*.rpt; do \
+	  [ ! -f $$report ] || grep -qx "$$(basename $$report)" $(@D)/stale_reports.txt || cp $$report $(@D)/ || exit 1; \
+	done
+	cp $(LATE_REPORTS)/grt_antennas.log $(@D)/
 	cp $(LATE_RESULTS)/route.guide $(@D)/
 	$(call ODB_TO_DEF,$(@D)/grt.odb,$@) > $(@D)/def.log 2>&1
 
@@ -470,7 +479,7 @@ layout-image: doc/layout.png
 # gcells after the full route and after each incremental update marked
 doc/congestion.png: $(GRT_DIR)/grt.def scripts/congestion_map.py $(GLOBAL_ROUTE_HOOKS)
 	python3 scripts/congestion_map.py --def $< --guide $(GRT_DIR)/route.guide --lef $(SRAM_LEFS) \
-	  --adjustments flow/global_route.tcl --overflow $(GRT_DIR)/congestion.rpt $(GRT_DIR)/congestion_post_*.rpt \
+	  --adjustments flow/global_route.tcl --overflow $$(ls $(GRT_DIR)/congestion*.rpt 2>/dev/null) \
 	  --width 600 --out $@
 
 .PHONY: congestion-image
