@@ -1,7 +1,7 @@
 THREADS ?= 8
 SIGNOFF_RUN := signoff run signoff/okara_eq.toml -j $(THREADS)
 
-.PHONY: ci model cases bench mutants docs lock floorplan-check placed-slack
+.PHONY: ci model cases bench mutants docs lock floorplan-check placed-slack grt-overflow
 
 include tools/flow.mk
 include tools/checks.mk
@@ -33,8 +33,12 @@ floorplan-check: place
 placed-slack: place
 	python3 scripts/check_placed_slack.py $(PLACE_DIR)/timing.rpt signoff/pending
 
-ci: model cases docs bench mutants xcheck equivalence place early floorplan-check placed-slack route route-check scan-shift \
-	equivalence-layout
+# no gcell edge over capacity after the full global route and after its last update before detailed routing
+grt-overflow: grt
+	python3 scripts/grt_overflow.py --check $(GRT_DIR)/grt.log
+
+ci: model cases docs bench mutants xcheck equivalence place early floorplan-check placed-slack grt-overflow route route-check \
+	scan-shift equivalence-layout
 
 # The whole sign-off rebuilds revision A to GDS and its hand-off views, signs it off, and runs the project's own checks
 # of what the command does not measure. It then runs the ECO rounds of revision B on that database, builds revision B's
@@ -44,7 +48,7 @@ ci: model cases docs bench mutants xcheck equivalence place early floorplan-chec
 # SIGNOFF_ARGS=--release applies the release bars to both levels.
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN_B := signoff run signoff/okara_eq_b.toml -j $(THREADS)
-OWN_CHECKS := route-check scan-shift xcheck equivalence equivalence-layout power-ratio clock-report out-budget-b
+OWN_CHECKS := grt-overflow route-check scan-shift xcheck equivalence equivalence-layout power-ratio clock-report out-budget-b
 OWN_CHECKS_B := eco-b-changes eco-b-grid eco-b-equivalence eco-b-equivalence-base eco-b-scan-shift eco-b-power-ratio \
 	eco-b-clocks
 

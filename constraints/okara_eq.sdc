@@ -87,6 +87,13 @@ if {$mode eq "func"} {
   set_input_delay {*}$outside -min 0.0 [concat $test_controls $scan_inputs]
   set_output_delay {*}$outside -max $test_delay $scan_outputs
   set_output_delay {*}$outside -min 0.0 $scan_outputs
+  # scan inputs in functional operation: setup only
+  # scan_en is held low here, so every scan flop takes D and ignores its SCD pin, which is all that a scan input
+  # reaches. The kit's Liberty puts no condition on the SCD setup check, so the timer would still hold each scan
+  # input's path to the core period, although in shift that path needs hold delay against the ring clock's shorter
+  # tree. The equivalence proof of the routed netlist with scan_en held low (make equivalence-layout) shows that no
+  # register then depends on scan_in. Hold stays checked.
+  set_false_path -setup -from $scan_inputs
 } else {
   set_input_delay {*}$outside -max 20.0 [concat $core_inputs $test_controls $scan_inputs $resets]
   set_input_delay {*}$outside -min 0.0 [concat $core_inputs $test_controls $scan_inputs $resets]

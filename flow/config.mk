@@ -47,6 +47,11 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 # add their buffers and larger cells there. With 0.55 the forward trellis region's densest cluster left 14 gcell edges
 # over after global routing, and 9 with 0.52, on the same netlist and floorplan (runs/route_global_congestion.rst).
 export PLACE_DENSITY = 0.52
+# Each trellis's compare-select networks are placed with two empty sites beside each cell, so that they spread over
+# the area that their wiring needs; without it their box left 21 gcell edges over after global routing
+# (runs/route_global_congestion.rst, runs 16 to 20).
+export PRE_GLOBAL_PLACE_TCL = flow/compare_select_room.tcl
+export COMPARE_SELECT_PAD = 2
 # Cells that lie in a region join its group before legalizing, and the nets that legalizing stretched are repaired
 # after it.
 export PRE_DETAIL_PLACE_TCL = flow/region_members.tcl
