@@ -178,6 +178,13 @@ in 2,650 shift cycles. In functional operation ``scan_en`` and ``test_mode``
 must be held at 0. The chip's test controller can drive the 16 scan pins of
 both instances in parallel or chain them.
 
+The ``func`` constraints take the setup checks from the scan inputs out with a
+false path, because each scan input reaches only SCD pins, which the flops
+ignore while ``scan_en`` is 0; hold from the scan inputs stays checked. In
+``shift`` the scan inputs count from both clocks' mean arrival, and the chains'
+first flops carry the hold delay that the ``ring_clk`` reference needs. In
+``func`` the chip may let ``scan_in`` change at any time.
+
 
 Register ring
 =============

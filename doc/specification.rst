@@ -608,6 +608,15 @@ The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and
 ``test_mode`` are 0. In ``shift`` both are 1, and both clocks run from the
 tester at 20 MHz. No other mode is constrained.
 
+In ``shift`` the scan inputs count from both clocks' mean arrival, so a chain
+that starts on a ``core_clk`` register needs hold delay for the distance
+between the two trees (about 3 ns at ss). In ``func`` a scan input reaches
+only SCD pins, which every scan flop ignores while ``scan_en`` is 0, and the
+kit's Liberty puts no condition on the SCD setup check, so the constraints
+take the scan inputs' setup checks out of ``func`` with a false path and keep
+their hold checks. The equivalence proof of the routed netlist with
+``scan_en`` held at 0 shows that no register depends on ``scan_in`` then.
+
 Clock gating
 ------------
 
@@ -689,6 +698,15 @@ overflowed with 60 um. A channel between a macro and the core edge carries
 routing only, under a placement blockage, because rows shorter than 14 um get
 no tap cells. Elsewhere a channel is a soft blockage, which keeps the placer
 out and lets repair buffers in. Cells are placed at a target density of 0.52.
+
+Each trellis destination's compare-select compares all pairs of its eight
+candidates at once, so every candidate bit reaches seven comparators. Global
+placement gives each cell of that network (the logic from the stage 3
+candidate registers to the next registers, 20,202 cells in both engines) two
+empty sites on each side, because packed at the region's density its met1
+and met2 wiring needed more tracks than its gcells hold. The global route has
+then no gcell edge over the reserved capacity after the full route and after
+the last update before detailed routing (``make grt-overflow``).
 
 Sizes and margins
 -----------------

@@ -140,11 +140,43 @@ the ring root changed every repair after it, and the third base's global route l
 capacity in the same forward trellis cluster (``runs/route_global_congestion.rst``, run 13), which detailed routing
 cleared. The whole sign-off of the third base is in ``runs/signoff_runs.rst``.
 
+Fourth base: the placement with room around the compare-select networks
+------------------------------------------------------------------------
+
+The fourth base places the compare-select networks with room (``runs/route_global_congestion.rst``, runs 16 to 21),
+and the tree is built as on the third base. On that placement (run 17, 4 threads) the builder put the engine gates
+about 300 um and 120 um west of where it had put them on the third base (forward x 1,435 um, y 1,855 um; backward
+x 1,673 um, y 568 um), and the core clock's insertion delay rose by 0.7 ns, while the spread fell. Trial 7 placed each
+unit gate by script at the centre of the box that its register and SRAM clock pins span, legalized it (outside the
+placement regions, about 110 um from the centre for the engine gates) and held it FIRM, which the builder keeps. Both
+were routed, slow corner, read by the clock report on the routed database:
+
+==============================================  ==================  ==================
+Slow corner, routed, 5% late derate             Run 17 (builder)    Trial 7 (rule)
+==============================================  ==================  ==================
+``core_clk`` register latency                   4.148-4.672 ns      4.360-5.158 ns
+mean register latency                           4.483 ns            4.874 ns
+forward trellis registers                       4.255-4.672 ns      4.572-5.049 ns
+backward trellis registers                      4.238-4.665 ns      4.673-5.158 ns
+``ring_clk`` registers                          1.207-1.245 ns      1.243-1.256 ns
+gate clock input, forward / backward engine     1.577 / 1.534 ns    1.200 / 1.497 ns
+worst setup, ss, scan inputs aside              +0.901 ns           +1.081 ns
+worst setup, ss, at a scan input's first flop   -1.515 ns           -2.044 ns
+global route overflow, full / last update       0 / 0               1 / 2
+==============================================  ==================  ==================
+
+The rule shortened the trunk to the forward gate but lengthened the branches below the gates, and gave 0.39 ns more
+insertion delay and 0.27 ns more spread. Its better setup away from the scan inputs (+0.18 ns) lies within the
+0.3 ns by which single routed runs differ, and the longer core tree widened the gap to the ring clock that the scan
+inputs' hold has to cover. It was not kept, and the builder still places the gates. The scan input failures of both
+came from the constraints and are mended there (``runs/route_global_congestion.rst``, run 17). The fourth base's own
+tree is read in ``runs/signoff_runs.rst``.
+
 Not done
 --------
 
-- The gates are not placed by a rule of the project's. The builder moves each gate to the root of the branch below it,
-  and the gates end at the same origins on the second and third bases.
+- The gates are not placed by a rule of the project's. The builder moves each gate to the root of the branch below it.
+  Placed by script at the centre of their clock pins' box (trial 7), they gave a longer tree and more spread.
 - No step balances the SRAM clock pins on their own. On the third base each read port's clock pin lands between
   0.16 ns before and 0.19 ns after the mean of the registers that capture its read data (0.33 before and 0.46 after
   on the second base).

@@ -3,13 +3,17 @@ Global route: congestion at the trellis clusters and the LLR store
 
 Revision B's ECO rounds reroute the base database incrementally, so every global route ahead of detailed routing
 should end without overflow: the full route and each incremental update inside the global-route stage (after
-repair_design, after repair_timing and after the last recovery). Every run below left some gcell edges one or two tracks over
-the reserved capacity, each with free tracks left, and detailed routing cleared them every time with no violation. The
-second base (run 10, commit 979146e) cleared the LLR store's corners, and its global route left 12 edges after the
-full route and 5 after the last update, all of them but one after the full route in the forward trellis region's
-densest cluster (x 2,500 to 2,700 um, y 2,100 to 2,300 um), against 10 and 30 in the first base. The third base
-(run 14, commit a418a59), which changes only the clock tree, left 21 and 20 in the same cluster. The overflow is not
-zero, so this item is open and listed in ``signoff/pending`` as ``flow:global_route``.
+repair_design, after repair_timing and after the last recovery). Runs 0 to 15 left some gcell edges one or two tracks
+over the reserved capacity, each with free tracks left, and detailed routing cleared them every time with no
+violation. The second base (run 10, commit 979146e) cleared the LLR store's corners, and its global route left 12
+edges after the full route and 5 after the last update, all of them but one after the full route in the forward
+trellis region's densest cluster (x 2,500 to 2,700 um, y 2,100 to 2,300 um), against 10 and 30 in the first base. The
+third base (run 14, commit a418a59), which changes only the clock tree, left 21 and 20 in the same cluster.
+
+That cluster is the compare-select network of the trellis (runs 16 to 20 below). Placed with room around its cells,
+the full route leaves no edge over capacity, and with three more updates at the end of the stage the last update
+before detailed routing leaves none either. ``make grt-overflow`` (``scripts/grt_overflow.py``) checks both from the
+stage's log. The fourth base (run 21, commit df9a20f) is built so.
 
 Congestion map
 --------------
@@ -172,3 +176,72 @@ placement blockages during global placement (run 12) did not clear it. Runs 11 a
 no sign-off was run on them. The antenna repair and the slew repair's incremental routes print no overflow figure, so
 their overflow is not measured. No sign-off was run on the layouts of runs 1 to 7 and 9; run 8's ran until its
 crossing check failed.
+
+Runs 15 to 21: the compare-select network
+-----------------------------------------
+
+The registers in the forward box on the third base's placement are stage 3 of the trellis: 43 of the 256
+``s3_candidate`` registers in the larger region around it, 15 of the 16 ``s3_candidate_valid`` registers, and the
+path metric registers that they write. Each trellis destination has a compare-select (``rtl/compare_select.sv``)
+that compares every pair of its eight 16-bit candidates at once, so that each candidate bit reaches seven comparators,
+the gap subtractors and the one-hot select. The logic cone from the stage 3 candidate registers to the next registers
+holds 23,632 cells on the placed third base (20,202 before the placer's own buffering), 15,000 of them within six
+levels of the registers. On the forward box, 4,800 of the 5,093 cells of that cone lie within those six levels, and
+in the router's guides the nets that cross the tightest gcells are trellis gates' nets and repair buffers', on met1
+and met2. So the box is the network itself, which the timing-driven placer packs because its paths are the trellis's
+longest, and whose wiring needs more tracks than that packing leaves.
+
+``flow/compare_select_room.tcl`` (a hook before global placement) finds the cone from the ``s3_candidate`` registers of
+both engines up to the next registers, latches, clock gates or macros, and gives each of its cells empty sites on
+both sides (``set_placement_padding -instances``). The placer then spreads the network over more rows, and the rest
+of the region fills in around it. Each run below was judged at global route (slow max is the stage's own estimate),
+and runs 17 and 19 were routed and checked as well. Runs 15 to 18 were made in separate checkouts from the third
+base's netlist; run 19 and later also carry the scan input exception described below, which is a synthesis and
+placement input, so they were rebuilt from synthesis. Thread counts differ, and at another thread count the same
+settings give another placement, so the counts after the repairs are compared in kind, not edge by edge.
+
+===  ========================================================  =======  ====  ======  ======  ==========  =========
+Run  Change from the third base                                Threads  Full  Design  Timing  Last        Slow max
+===  ========================================================  =======  ====  ======  ======  ==========  =========
+15   placer's route target at 90% (run 9's setting on the      4        13    78      76      25          +0.331
+     third base's tree)
+16   one empty site each side of every compare-select cell     4        2     3       8       5           +1.009
+17   two empty sites each side                                 4        0     2       0       0           +0.700
+18   17 with the unit clock gates at the centre of their       6        1     2       2       2           +1.058
+     clock pins' box (clock tree trial 7)
+19   17 with the scan input exception, rebuilt from            6        0     1       4       2           +0.700
+     synthesis
+20   19 with three more updates at the end of the stage        6        0     1       4       0           +0.700
+21   the fourth base: 20 at commit df9a20f, from an empty      8        0     1       4       0           not read
+     build folder
+===  ========================================================  =======  ====  ======  ======  ==========  =========
+
+The routability target of run 15, the setting of run 9, left more overflow after the repairs than the third base and
+cost 0.6 ns of estimated setup. One site of room (run 16) cleared most of the box, and two sites (run 17) cleared the
+full route and every update but the one after the design repair. The tightest gcell after the full route went from
+116% of what detailed routing can fill (x 2,580 um, y 2,180 um on the third base) to 113% elsewhere (x 2,194 um,
+y 676 um), and the die's share above 100% from 1.8% to 0.6%. What is left after the repairs is one to four single
+edges one track over, scattered over both trellis regions and one at the LLR store's north-west corner, and they
+differ with the thread count and with any change before them. Each update reroutes the nets that a repair touched
+and those around the edges then over capacity, in up to three passes, so the stage now ends with three more updates
+that change nothing (``flow/antennas.tcl``): in run 20 the last recovery's 2 edges went to 1, then 0, then 0. The same
+updates on run 17's settings at 8 threads (with the old constraints) gave 0, 2, 0 and 0, then 0, 0 and 0. Run 21, the
+fourth base, placed exactly as run 20 (the same ``placed.def``) and gave the same counts: 0 after the full route, 1
+after the design repair, 4 after the timing repair, 2 after the last recovery, then 1, 0 and 0. Its tightest gcell
+after the full route is at x 2,194 um, y 676 um (113%), and 0.7% of the die is above 100%. A full global
+route of the whole design after the repairs, tried in their place on that database, left 2 edges, so it was not kept.
+
+Run 17 was routed and failed the route check at -1.515 ns: every failing endpoint was the SCD pin of a chain's first
+flop, behind up to 6.3 ns of hold delay from a scan input. In shift mode the scan inputs also count from the ring
+clock's mean arrival, whose tree is about 3 ns shorter than the core clock's at the slow corner, so their paths into
+core registers need hold delay. In func mode the kit's Liberty puts no condition on the SCD setup check, so the timer
+held the same paths to the 10 ns period, and the func-mode repairs after the tree and after global routing undid the
+delay that shift needs; the routed hold stage put it back at the typical corner (-1.502 ns before it), where the
+slow corner then missed setup. On this placement the core clock's tree came out 0.7 ns longer than on the third base
+(``runs/route_clock_tree.rst``), which widened that gap past the period. scan_en is held low in func mode, so a scan
+flop ignores SCD there, and the constraints now carry ``set_false_path -setup -from`` the scan inputs in func mode,
+with hold still checked; the equivalence proof of the routed netlist with scan_en held low (``make
+equivalence-layout``) shows that no register depends on ``scan_in`` then. Run 19, with that exception, passed the route
+check with +0.771 ns of setup at the slow corner and +0.114 ns of hold at the fast corner, its worst slew 0.682 ns,
+and the routed hold stage found nothing to repair in either mode at any corner (the shift mode's worst hold at the
+typical corner was +0.206 ns before it).
