@@ -235,11 +235,46 @@ the margin in both modes at the three corners (shift mode: typical +0.203 ns, fa
 slew repair found no SRAM output over the bar. The route check gave +0.789 ns of setup at the slow corner and +0.108 ns
 of hold at the fast one.
 
+Fourth base
+-----------
+
+The fourth base (commit df9a20f) places the compare-select networks with two empty sites beside each cell
+(``runs/route_global_congestion.rst``, runs 16 to 21). Its placement, timed by ``make placed-slack`` in CI at commit
+a9cd29b (the same placement as the record run's), misses by 0.458 ns at the slow corner on 4 endpoints, all in the
+forward traceback (TNS -1.749 ns), where the third base's placement had +0.784 ns on that stage. Every other stage
+gained: trellis S0 to S3 +1.241, +0.804, +0.746 and +0.877 ns (third base +1.040, +0.510, +1.030 and +0.339),
+prefilter +1.065, merge +1.418, ingress +2.413 ns.
+
+The path runs from the traceback's read select (``read_buffer``) through the read multiplexers of the survivor SRAMs
+to ``slot_diff``. On the third base its cells stood together west of the forward decision SRAM (select register at
+x 2,552 um, y 1,240 um; multiplexers at x 1,317 to 1,349 um, y 1,499 to 1,569 um). On the fourth base the select
+register stands at the east edge (x 3,159 um, y 1,518 um, beside the channel table) and two of the multiplexers in the
+channel north of the difference SRAMs (x 2,347 um, y 2,369 um), so the path carries about 2 mm of wire and 18 repair
+buffers. The traceback as a whole stands where it stood (median x 2,452 um against 2,404 um); these few cells moved.
+
+Two repairs at placement were tried, each at 8 threads on commit a9cd29b (``flow/place_repair.tcl``, setup repair
+with a 0.05 ns margin after the design repair):
+
+==========================================  ===============  =======================================
+Repair at placement                         Placed WNS       Global route overflow, full to last
+==========================================  ===============  =======================================
+none (the fourth base)                      -0.458 ns        0, 1, 4, 2, 1, 0, 0
+setup repair confined to failing paths      -0.458 ns        not run (stopped at the placed check)
+setup repair of the whole design            +1.702 ns        1, 7, 10, 6, 2, 1, 1
+==========================================  ===============  =======================================
+
+Confined to the failing paths, the repair changed nothing, since the path is wire-bound. Over the whole design it
+resized 60,117 cells, removed 8,712 buffers, added 5,204 and rebuilt 3,189 logic cones, and the global route then left
+edges over capacity after the full route and after the last update. Neither was kept. The repairs after the tree
+close the path: the fourth base's routed layout meets setup at the slow corner (``runs/signoff_runs.rst``, record run
+of the fourth base). The ``placed_setup_slack`` row is back in ``signoff/pending``.
+
 Still open
 ----------
 
 - The traceback has 0.134 ns of slack, short of the 0.485 ns that revision B needs. Its path runs from
-  ``tag_slot`` through the selection of survivor read data held beside four memories.
+  ``tag_slot`` through the selection of survivor read data held beside four memories. On the fourth base's placement
+  its read select path misses by 0.458 ns (Fourth base above).
 - S1 holds the budget by 76 ps, less than the variation between placements.
 - Synthesis still misses its 8.5 ns aim by 0.74 ns by its own estimate, on the path from ``gmsk_q`` to ``sv_diff``.
 - The clock tree stage legalizes cells again. Unless it runs ``flow/region_members.tcl`` first, it moves cells out of
