@@ -130,9 +130,10 @@ marked planned.
        sides, where its buses turn.
      - floorplan check in CI, and the congestion map of the global route
        (``make congestion-image``, ``doc/congestion.png``). On the second
-       base no gcell edge at the LLR store is over capacity; 12 edges after
-       the full route and 5 after the last update remain in the forward
-       trellis cluster, and are open
+       base no gcell edge at the LLR store is over capacity. On the fourth
+       base, whose compare-select networks are placed with room, no edge is
+       over capacity after the full route or after the last update before
+       detailed routing (``make grt-overflow``, in CI)
    * - S1
      - At usual channel gains the metric difference between the survivor and
        its neighbour is in the hundreds, so the 4-bit difference saturates
@@ -172,9 +173,9 @@ marked planned.
        ``out_*`` timing at 9.615 ns after the clock tree is built.
      - sign-off clocks check (fifth run), ``out_*`` timing at 9.615 ns
        after the clock tree (``make out-budget-b``, +0.855 ns setup), and
-       revision B's whole sign-off run. The third base keeps the egress registers at 4.07 to
-       4.10 ns of latency at the slow corner, 0.30 ns after the mean, not on a short branch, and meets
-       ``out_*`` at 9.615 ns with +0.802 ns setup
+       revision B's whole sign-off run. The fourth base keeps the egress registers at 3.90 to
+       3.95 ns of latency at the slow corner, 0.01 ns before the mean, not on a short branch, and meets
+       ``out_*`` at 9.615 ns with +0.583 ns setup
    * - S5
      - With ``out_ready`` registered the egress sees a stop one cycle late,
        so it either drops a beat that the receiver did not take or has to

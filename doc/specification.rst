@@ -799,8 +799,8 @@ Clock tree
 edge, at x = 2,106 um and x = 2,122 um. Each clock has a tree of its own, and
 no cell is shared between them. The figures in this section are late
 arrivals of the rising clock edge with the 5% late derate, from the project's
-clock report (``make clock-report``, ``flow/clock_report.tcl``) on the third
-base's final layout (commit a418a59), extracted with the sign-off's rules.
+clock report (``make clock-report``, ``flow/clock_report.tcl``) on the fourth
+base's final layout (commit df9a20f), extracted with the sign-off's rules.
 *Clock structure of the frozen base* describes the first base. Figures on
 an SRAM clock pin or an SRAM path are estimates, because the macros have a
 typical view only.
@@ -816,8 +816,8 @@ core half of the ring node's synchronizers, and the trunk delays them to the
 latency of the gated registers.
 
 ``ring_clk`` has a tree of 26 cells from its pin, with no gate. It reaches
-the 228 ring-domain registers at 1.445 to 1.454 ns at the slow corner, about
-2.35 ns ahead of ``core_clk``. The tree builder places each clock's root where
+the 228 ring-domain registers at 1.247 to 1.259 ns at the slow corner, about
+2.7 ns ahead of ``core_clk``. The tree builder places each clock's root where
 it balances the tree best, which for ``ring_clk`` was among the ring
 registers, 650 um from the pin. The flow moves every clock port's root cell
 back beside its pin after the tree, so that the port drives a short wire.
@@ -826,30 +826,34 @@ Unit clock gates
 ----------------
 
 Global placement puts the four unit gates (see Clock gating) together near
-the middle of the die, between the units (about x 2,250 um, y 1,140 um, the
-merge gate at x 2,487 um), and the tree builder moves each
-one when it builds the tree below it. They end near their units' SRAMs: the
-engine gates in the channel between the two rows of their survivor SRAMs, the
-ingress gate in the gap between the burst store pairs, and the merge gate
-beside the merge region. No step of the flow places them by a rule of its
-own. From the units' centres each engine's branch had to run back about 2 mm
-to the burst store SRAMs on the west edge, and the routed insertion delay was
-0.6 to 1.1 ns longer (a trial on the first base).
+the middle of the die, between the units, and the tree builder moves each
+one when it builds the tree below it. On the fourth base it left the engine
+gates near the middle of the die west of the trellis regions, the ingress gate
+beside the burst store at the west edge and the merge gate beside the merge
+region. No step of the flow places them by a rule of its own. The builder
+places them anew on each placement: on a trial placement of the same
+floorplan it put the engine gates about 300 um further west, and the core
+clock's insertion delay came out 0.5 ns longer. Placed by script at the
+centre of the box that their clock pins span, the gates gave 0.39 ns more
+insertion delay than the builder's choice on that trial, and from the units'
+centres each engine's branch had to run back about 2 mm to the burst store
+SRAMs on the west edge, with 0.6 to 1.1 ns more insertion delay (a trial on
+the first base).
 
 ==========  ===============  ==================  ======  ==============  ==============
 Gate        Cell             Origin (um)         Sinks   CLK, GCLK ss    CLK, GCLK ff
 ==========  ===============  ==================  ======  ==============  ==============
-forward     ``sdlclkp_4``    1,651, 1,860        9,657   1.196, 1.564    0.455, 0.570
-backward    ``sdlclkp_4``    1,942, 555          9,655   1.071, 1.568    0.414, 0.575
-ingress     ``sdlclkp_4``    1,095, 1,210        236     1.765, 2.212    0.661, 0.808
-merge       ``sdlclkp_4``    2,557, 1,232        876     2.560, 3.076    0.968, 1.126
+forward     ``sdlclkp_4``    1,940, 1,409        9,655   0.826, 1.216    0.326, 0.448
+backward    ``sdlclkp_1``    2,009, 1,006        9,655   0.899, 1.269    0.353, 0.477
+ingress     ``sdlclkp_4``    496, 1,248          236     1.977, 2.391    0.735, 0.868
+merge       ``sdlclkp_4``    2,557, 1,248        876     2.330, 2.886    0.850, 1.029
 ==========  ===============  ==================  ======  ==============  ==============
 
 Sinks counts the register and SRAM clock pins below each gate. Because the
-gates sit near the root, their enables are captured 1.6 to 2.8 ns at the slow
+gates sit near the root, their enables are captured 1.6 to 3.1 ns at the slow
 corner before the registers that launch them. That is the price of gating high
 in the tree for the idle limit, and the gates' own setup checks still keep
-1.38 to 1.73 ns of slack.
+1.08 to 1.84 ns of slack.
 
 Branches
 --------
@@ -860,16 +864,16 @@ The builder keeps its cells out of placement regions, so the flow takes the
 trellis and merge regions off while the tree is built and puts them back
 after it. Each branch cell that stands in a region then joins the region's
 group, and a cell outside every region whose loads centre in one is moved to
-that centre (14 cells on the third base). The branches hold 1,967 cells
-(forward 564, backward 1,290, ingress 48, merge 65), most of them inverters,
-and the drivers of long branches are enlarged after the tree.
+that centre. The branches are built mostly of inverters, and the drivers of
+long branches are enlarged after the tree.
 
 SRAM clock pins hang below their unit's gate. Port 0 of the burst store runs on
 the ingress branch and port 1 on the reading engine's branch, the survivor
 SRAMs on their engine's branch and the LLR store on the merge branch. No step
-of the flow balances the SRAM clock pins on their own. Each read port's clock
-pin lands between 0.16 ns before and 0.19 ns after the mean of the registers
-that capture its read data.
+of the flow balances the SRAM clock pins on their own. On the fourth base each
+read port's clock pin lands between 0.21 ns before and 0.31 ns after the mean
+of the registers that capture its read data (0.16 ns before and 0.19 ns after
+on the third base).
 
 The ingress port registers hang on the ingress branch and the ring port
 registers on ``ring_clk``. The egress registers hang on the merge branch with
@@ -883,24 +887,23 @@ Insertion delay
 =============================  ======  =====================  =====================
 Sinks                          Pins    ss, min to max (ns)    ff, min to max (ns)
 =============================  ======  =====================  =====================
-``core_clk`` registers         20,514  3.302 to 4.152         1.252 to 1.552
-forward trellis registers      6,894   3.453 to 3.811         1.296 to 1.425
-backward trellis registers     6,894   3.735 to 4.109         1.413 to 1.552
-SRAM clock pins                26      3.418 to 4.117         1.293 to 1.503
-ingress port registers         58      3.586 to 3.683         1.333 to 1.358
-egress port registers          104     4.071 to 4.103         1.502 to 1.514
-``ring_clk`` registers         228     1.445 to 1.454         0.559 to 0.586
-ring port registers            18      1.450 to 1.454         0.569 to 0.570
+``core_clk`` registers         20,514  3.465 to 4.159         1.288 to 1.560
+forward trellis registers      6,894   3.688 to 4.023         1.409 to 1.484
+backward trellis registers     6,894   3.957 to 4.159         1.470 to 1.560
+SRAM clock pins                26      3.481 to 4.142         1.270 to 1.531
+ingress port registers         58      3.465 to 3.680         1.288 to 1.378
+egress port registers          104     3.895 to 3.947         1.412 to 1.444
+``ring_clk`` registers         228     1.247 to 1.259         0.485 to 0.500
+ring port registers            18      1.247 to 1.259         0.485 to 0.500
 =============================  ======  =====================  =====================
 
-The mean ``core_clk`` register latency is 3.796 ns at the slow corner and
-1.423 ns at the fast corner. The spread between registers is 0.850 ns and
-0.301 ns. Inside each trellis it is 0.36 to 0.37 ns at the slow corner, and
-most of the rest lies between the two engine branches, whose trellis registers
-are 0.26 ns apart on average. On the second base, built with the regions in
-place, the spread was 1.300 ns, 1.05 ns of it inside the forward trellis. The
-worst slew in the tree is 0.646 ns at the slow corner, on a branch cell's
-input, and 0.163 ns at a register clock pin.
+The mean ``core_clk`` register latency is 3.949 ns at the slow corner and
+1.466 ns at the fast corner. The spread between registers is 0.694 ns and
+0.271 ns. Inside each trellis it is 0.20 to 0.34 ns at the slow corner, and
+the two engine branches' trellis registers are 0.10 ns apart on average. On
+the third base the spread was 0.850 ns, and on the second base, built with
+the regions in place, 1.300 ns. The worst slew in the tree is 0.565 ns at the
+slow corner, on a branch cell's input, and 0.167 ns at a register clock pin.
 
 Skew budget
 -----------
@@ -913,18 +916,19 @@ delay on the parts of the two clock paths that are not shared, and the common
 part is given back as reconvergence pessimism.
 
 The trellis stage budget (see Trellis hardware) allows 0.1 ns of clock OCV
-and no latency difference. On the third base's worst register-to-register
-setup path by the clock report (``u_engine_fwd.u_trellis.s1_survivor_q[65]`` to
-``s2_magnitude_q[9]``, +0.973 ns) the capture clock arrives 0.09 ns after the
-launch clock, and the derates take their share of the clock paths that the two
-do not share. Both come out of the 0.4 ns setup margin that revision A's
+and no latency difference. On the fourth base's worst register-to-register
+setup path by the clock report (``u_engine_fwd.u_trellis.s1_survivor_i[68]`` to
+``s2_magnitude_i[72]``, +0.666 ns) launch and capture clock arrive together,
+and the derates take their share of the clock paths that the two do not
+share. Both come out of the 0.4 ns setup margin that revision A's
 timing repair keeps.
 
 Port budgets count from the mean clock arrival at the port registers (see
 Clocks), so the latency of the port branches uses none of the 3.8, 4.8 and
 22 ns budgets. Only a port register's distance from that mean does, and the
-sign-off's clocks check bounds it at 0.5 ns in a design with SRAMs. The
-egress registers stand 0.30 ns after the mean.
+sign-off's clocks check bounds it at 0.5 ns in a design with SRAMs. On the
+fourth base the egress registers stand 0.01 ns before the mean and the
+ingress registers 0.45 ns before it.
 
 Hold is checked with 0.05 ns of uncertainty, and a path whose capture clock
 arrives after its launch clock gives up that difference in full. The timing
@@ -936,10 +940,11 @@ Skew on purpose
 No skew is used on purpose. The flow sets no clock latency on a pin and has no
 useful-skew step, and the builder's skew aim of 0.3 ns bounds what it may
 spend on data paths. The builder reports that it found nothing to gain by skew
-on purpose. On the third base four trellis paths lie within 1.0 ns of failing
-at the slow corner, and the latency difference helps all four, by 0.02 to
-0.09 ns. At the fast corner the spread is, by the clock report's estimate, what
-forces 246 of the 476 hold buffers (527 of 936 on the second base). *Clock
+on purpose. On the fourth base 541 trellis paths lie within 1.0 ns of failing
+at the slow corner, and the latency difference helps 146 of them, by up to
+0.21 ns; on the third base only four lay within 1.0 ns. At the fast corner the
+spread is, by the clock report's estimate, what forces 107 of the 403 hold
+buffers (246 of 476 on the third base, 527 of 936 on the second). *Clock
 structure of the frozen base* has the analysis by unit and stage for the first
 base.
 
@@ -991,7 +996,7 @@ fill cells, decap cells and antenna diodes, because those carry no logic and
 the fill is placed again in every round. Clock tree cells, clock gates and the
 13 SRAMs are counted, since each is an instance of the netlist. An instance is
 added if its name is new, resized if its cell changed, and moved if its place
-or orientation changed. The third base holds 142,812 counted instances, so a
-round may add or resize at most 4,284 and move at most 7,140 (both rounded
-down); the second base held 147,014 and the first 144,529. The same count stands in the revision B
+or orientation changed. The fourth base holds 143,258 counted instances, so a
+round may add or resize at most 4,297 and move at most 7,162 (both rounded
+down); the third base held 142,812, the second 147,014 and the first 144,529. The same count stands in the revision B
 sign-off goals on the frozen figures.

@@ -351,6 +351,51 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,792
      - ``signoff_runs.rst``
+   * - trial: third base with two empty sites beside each compare-select cell (run 17)
+     - route check
+     - -1.515 (scan input SCD paths; +0.901 without them)
+     - -10.50
+     - +0.128
+     - 0 edges (0 after repair)
+     - 0
+     - 113,792
+     - ``route_global_congestion.rst``
+   * - trial: run 17 with the unit clock gates at the centre of their clock pins' box (trial 7)
+     - route check
+     - -2.044 (scan input SCD paths; +1.081 without them)
+     - not read
+     - +0.130
+     - 1 edge (2 after repair)
+     - 0
+     - 113,792
+     - ``route_clock_tree.rst``
+   * - trial: run 17 with the scan input setup false path (run 19)
+     - route check
+     - +0.771
+     - 0
+     - +0.114
+     - 0 edges (2 after repair)
+     - 0
+     - 113,792
+     - ``route_global_congestion.rst``
+   * - trial: fourth base with a setup repair of the whole design at placement
+     - global route
+     - +1.702 at placement
+     - 0
+     - not run
+     - 1 edge (1 after repair)
+     - not run
+     - 113,792
+     - ``placed_timing.rst``
+   * - fourth base, commit df9a20f: run 19 with three more route updates
+     - whole sign-off, both levels
+     - +0.809 (A), +0.424 at 9.615 ns
+     - 0
+     - +0.112 (func and shift, ff)
+     - 0 edges (0 after repair)
+     - 0
+     - 113,792
+     - ``signoff_runs.rst``
 
 Routed base: partial sign-off
 -----------------------------

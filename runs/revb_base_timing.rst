@@ -121,3 +121,32 @@ The worst setup path at the slow corner is again a scan input in the functional 
 S1 to S2 stage (``s1_survivor_q[65]`` to ``s2_magnitude_q[9]``, +0.762 ns). The ECO session's own timer read +0.646 ns
 at ss and +0.136 ns of hold at ff, 4 ps from the sign-off, after its script was made to read the parasitics before the
 constraints (``runs/timing_correlation.rst``, Third base).
+
+Fourth base
+-----------
+
+``make signoff`` at commit df9a20f timed the fourth base's final layout at 9.615 ns the same way
+(``make eco-b-base-timing``, into ``build/signoff_b_timing``). All 8 checks that it ran passed::
+
+    figures: period_ns=9.615 setup_slack_ns=0.42352 hold_slack_ns=0.11178 timed_endpoints=86407 exceptions=10 excepted_endpoints=168 max_delays_ns=9.615
+
+===============================  =====================  =====================
+Sign-off item                    Worst slack (ns)       Failing endpoints
+===============================  =====================  =====================
+setup, func, ss                  +0.424                 0 (TNS 0)
+setup, func, tt                  +2.434                 0
+setup, func, ff                  +3.167                 0
+hold, func, ss                   +0.502                 0
+hold, func, ff                   +0.112                 0
+hold, shift, ff                  +0.112                 0
+recovery, func, ss               +1.897                 0
+===============================  =====================  =====================
+
+No endpoint fails at 9.615 ns, and none is under the round's 0.15 ns margin, so the failing set by class is empty.
+The worst setup path at the slow corner is now register to register, trellis stage S0 in the backward engine
+(``u_engine_bwd.u_control.step_start`` to ``u_engine_bwd.u_trellis.group_term_i[24]``, +0.424 ns). On the third base
+the worst was a scan input into a scan flop's SCD pin (+0.650 ns), a path that the functional constraints no longer
+time for setup (one exception more, 10 against 9, over 168 endpoints against 164). The ECO session's own timer read
++0.422 ns at ss and +0.112 ns of hold at ff, 2 ps from the sign-off. The port skew is 0.481 ns, within the 0.5 ns
+that sign-off allows port registers in a design with SRAMs: the ingress registers stand 0.45 ns before the mean
+register arrival at the slow corner (``doc/specification.rst``, Clock tree).

@@ -171,3 +171,27 @@ Revision B is therefore revision A's layout with its own constraints at 9.615 ns
 both equivalence proofs, scan shift, power ratio (1.07% at 9.615 ns) and ``out_*`` check passed, and ``okara_eq_b``
 gave SIGNOFF PASS with 30 checks passed, setup +0.650 ns at the slow corner and hold +0.101 ns
 (``runs/signoff_runs.rst``, record run of the third base).
+
+Round 1 on the fourth base
+--------------------------
+
+``make signoff`` at commit df9a20f ran the same script on the fourth base. The base had no endpoint under the round's
+0.15 ns margin at 9.615 ns, and the round changed nothing::
+
+    round: base at 9.615 ns
+    round: slow setup wns 0.422 tns 0.000 hold wns 0.501
+    round: fast setup wns 3.170 tns 0.000 hold wns 0.112
+    round: worst slew slack 0.0752, capacitance slack 0.0106
+    round: 0 cells added or resized
+    round: wiring removed from 0 nets
+
+The change report of ``make eco-b-changes`` against the fourth base's final DEF::
+
+    base: 640049 instances, 143258 counted (taps, fill, decap and antenna diodes left out)
+    added or resized 0 of 143258 (0.000 %), limit 3.0 % = 4297: pass
+    moved 0 of 143258 (0.000 %), limit 5.0 % = 7162: pass
+
+Its supply wires (75,329 on ``VGND``, 77,089 on ``VPWR``, none missing or new), both equivalence proofs, scan shift
+(8 chains, 2,657 shift cycles), power ratio (0.96% at 9.615 ns) and ``out_*`` check (+0.583 ns setup, +1.128 ns hold
+at ``out_ready``) passed, and ``okara_eq_b`` gave SIGNOFF PASS with 30 checks passed, setup +0.424 ns at the slow
+corner and hold +0.112 ns (``runs/signoff_runs.rst``, record run of the fourth base).

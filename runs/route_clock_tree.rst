@@ -170,7 +170,9 @@ insertion delay and 0.27 ns more spread. Its better setup away from the scan inp
 0.3 ns by which single routed runs differ, and the longer core tree widened the gap to the ring clock that the scan
 inputs' hold has to cover. It was not kept, and the builder still places the gates. The scan input failures of both
 came from the constraints and are mended there (``runs/route_global_congestion.rst``, run 17). The fourth base's own
-tree is read in ``runs/signoff_runs.rst``.
+tree, read by the clock report of its record run, is in ``doc/specification.rst`` (Clock tree): register latency
+3.465 to 4.159 ns at the slow corner (mean 3.949 ns, spread 0.694 ns), 403 hold buffers, with the builder's gates at
+other places again.
 
 Not done
 --------

@@ -22,9 +22,13 @@ Congestion map
 against the reserved capacity in each 6.9 um gcell (blue low, yellow at about the capacity, red above), the SRAMs in
 grey, the three placement regions outlined in white, and in magenta every gcell that the router reported over after
 the full route or after an incremental update. The guides overlap within a net, so the picture reads higher than
-the router's own usage and serves to locate congestion, not to count it. The committed picture is of the third
-base (run 14 below, commit a418a59). The second base's picture (run 10) is in the history at commit b8a724c and the
-first base's (run 0) at commit b3b66cc.
+the router's own usage and serves to locate congestion, not to count it. The committed picture is of the fourth
+base (run 21 below, commit df9a20f): its magenta gcells are the single edges over capacity after the design repair,
+the timing repair, the last recovery and the first of the three added updates, none of which is left before detailed
+routing, and the forward trellis region's cluster is gone. A report that the router writes after a route without
+overflow repeats an earlier route's markers, so the stage leaves such reports out (``build/flow/grt/overflow.txt``
+lists each route). The third base's picture (run 14) is in the history at commit d786e03, the second base's (run 10)
+at commit b8a724c and the first base's (run 0) at commit b3b66cc.
 
 Where
 -----

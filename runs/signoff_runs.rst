@@ -513,3 +513,62 @@ ps). The worst hold is now in shift mode at ff (+0.101 ns, against +0.125 ns on 
 stage keeps 0.03 ns.
 
 Not run on the third base: a release run, and a rebuild on another machine.
+
+Record run of the fourth base
+-----------------------------
+
+The fourth base places the trellis compare-select networks with room, ends the global-route stage with three more
+updates and takes the scan inputs' setup checks out of the functional constraints (``route_global_congestion.rst``,
+runs 16 to 21). ``make THREADS=8 signoff SIGNOFF_ARGS=--record`` ran at commit df9a20f in a fresh clone from an empty
+build folder. It rebuilt revision A (``final.def`` MD5 f448a197..., ``eco.def`` MD5 e6f2059b...; the synthesized
+netlist is byte for byte the third base's), ran revision A's own checks, ran ECO round 1, built revision B's views,
+signed off ``okara_eq_b`` and ran revision B's own checks. It took 1 h 56 min (``/usr/bin/time``), with a peak
+resident size of 27.3 GB, and ended with status 2, because its sign-off run of ``okara_eq`` had been killed by the
+kernel's out-of-memory guard 23 minutes in, after 24 of its checks had passed: CI and two placement trials were running
+beside it. ``signoff run signoff/okara_eq.toml -j 8 --record`` then ran alone on the same build folder (47 min, peak
+24.1 GB) and gave SIGNOFF PASS. Every project check of both revisions passed in the make run.
+
+Verdicts::
+
+    PASS  drc          3 of 3 items passed, 2780 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS okara_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  frozen       6 of 6 items passed, 813 s
+    PASS  drc          3 of 3 items passed, 3258 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS okara_eq_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup and hold slack in ns, worst over all paths:
+
+==============================  =====================  =====================
+Item                            Revision A, 10 ns      Revision B, 9.615 ns
+==============================  =====================  =====================
+setup, func, ss / tt / ff       +0.809 / +2.819 /      +0.424 / +2.434 /
+                                +3.376                 +3.167
+hold, func, ff                  +0.112                 +0.112
+hold, shift, ff                 +0.112                 +0.112
+power on the workload, tt       298.24 mW              307.41 mW
+static IR drop                  0.080% (1.436 mV)      0.081% (1.463 mV)
+port skew                       0.481 ns               0.481 ns
+clock pin slew, tt              97.5 ps                97.5 ps
+==============================  =====================  =====================
+
+Project checks of revision A: global route overflow pass (0 after the full route and after the last update), route
+check pass (slow max +0.807 ns, fast min +0.112 ns, worst slew 0.675 ns with the test controls free), scan shift pass
+(8 chains, 2,657 shift cycles), four-state check pass (4,722 core and 944 ring samples), both equivalence proofs pass,
+power ratio 0.97% (1.763 mW against 182.053 mW), ``out_*`` at 9.615 ns met (+0.583 ns setup, +1.128 ns hold).
+Project checks of revision B: change count pass (nothing added, resized, moved or removed of 143,258 counted
+instances), supply wires unchanged (75,329 on ``VGND``, 77,089 on ``VPWR``), both equivalence proofs pass, scan
+shift pass, power ratio 0.96% (1.817 mW against 189.331 mW), ``out_*`` met. The hand-off views' clock-to-output spans
+2.655 to 6.655 ns in the slow view and 0.957 to 2.350 ns in the fast one, each corner written in a session of its own
+(``build/handoff/a/views_check.txt``), and revision B's views give the same figures. The flow's route check and the
+sign-off agree within 2.4 ps of setup at ss and 0.3 ps of hold at ff on the worst 100 endpoints of each side
+(``timing_correlation.rst``, fourth base). Against the third base, setup at ss fell from +0.881 to +0.809 ns and the
+worst hold rose from +0.101 to +0.112 ns; the port skew rose from 0.322 to 0.481 ns.
+
+The layout and congestion pictures (``doc/layout.png``, ``doc/congestion.png``) were drawn from this build by the
+commands of ``make layout-image`` and ``make congestion-image``, run directly, so that make did not touch the build
+while the sign-off ran.
+
+Not run on the fourth base: a release run, and a rebuild on another machine.

@@ -242,6 +242,26 @@ With the parasitics read first (commit 4b5bbe8) the same session read +0.199 ns 
 against sign-off's +0.204 and +0.139 ns. On the second base the same order had read the worst port path 23 ps above
 sign-off (``runs/revb_base_timing.rst``).
 
+Fourth base
+-----------
+
+On the fourth base (commit df9a20f) the same comparison ran with ``scripts/compare_timing.py`` on the record build,
+between the route check's endpoints (``build/flow/eco/endpoints_*.tsv``) and the sign-off run of ``okara_eq``
+(``build/signoff/okara_eq``), as ``make timing-correlation CORRELATION_DIR=build/signoff/okara_eq`` does::
+
+     sign-off      flow    diff  endpoint (max, worst 100 of each side)
+        0.809     0.807   -1.8p  u_engine_bwd.u_trellis.group_term_i[24]$_DFF_P_/D
+    compared 101 endpoints, largest difference 2.4 ps, 0 over 20 ps
+
+     sign-off      flow    diff  endpoint (min, worst 100 of each side)
+        0.112     0.112   +0.0p  u_engine_fwd.u_control.job_rel_cap[2]$_DFFE_PP0P_/SCD
+    compared 100 endpoints, largest difference 0.3 ps, 0 over 20 ps
+
+Setup at ss and hold at ff agree within 2.4 ps and 0.3 ps. The scan inputs no longer lead the setup side, since
+the functional constraints take their setup checks out. Revision B's round read +0.422 ns of setup at ss and
++0.112 ns of hold at ff at 9.615 ns, against sign-off's +0.424 and +0.112 ns (``runs/revb_base_timing.rst``, fourth
+base).
+
 Not checked
 -----------
 
