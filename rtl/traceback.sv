@@ -73,10 +73,16 @@ module traceback #(
   logic       gmsk;
   logic [3:0] rel_cap;
   logic [5:0] emitted;
+  // The survivor store's read select and the parity that goes on to the merge are two copies of one value. With one
+  // register, placement put it between the merge and the survivor stores, 2 mm of wire from the store's read
+  // multiplexers, and the read path missed setup at placement (runs/placed_timing.rst, fourth base). Each copy now
+  // stands beside its own loads.
+  logic       job_buffer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_buffer <= 1'b0;
+      job_buffer <= 1'b0;
       gmsk <= 1'b0;
       tb_ns <= 8'd0;
       tb_dshift <= 4'd0;
@@ -85,6 +91,7 @@ module traceback #(
       done_aborted <= 1'b0;
     end else if (job_valid) begin
       read_buffer <= job_parity;
+      job_buffer <= job_parity;
       gmsk <= job_gmsk;
       tb_ns <= job_ns;
       tb_dshift <= job_dshift;
@@ -94,9 +101,9 @@ module traceback #(
     end
   end
 
-  assign tb_parity = read_buffer;
+  assign tb_parity = job_buffer;
   assign tb_gmsk = gmsk;
-  assign done_parity = read_buffer;
+  assign done_parity = job_buffer;
   assign idle = !active && !done_valid;
   assign busy = active || done_valid;
 
@@ -173,7 +180,6 @@ module traceback #(
   logic [7:1][1:0] tag_slot;
   logic [3:0][5:0] slot_position;
   logic [3:0][2:0] slot_x1;
-  logic [3:0][2:0] slot_x0;
   logic [3:0][2:0] slot_x2;
   logic [3:0][2:0] slot_xc;
   logic [3:0][3:0] slot_diff;
@@ -195,8 +201,21 @@ module traceback #(
   logic [2:0] x2;
   logic [2:0] xc;
 
+  // The column of the survivor and difference reads comes from a two-cycle pipeline of next_x0. tag[2] marks the
+  // position issued two cycles before, and its column is the next_x0 of that cycle. Slot registers for it, read
+  // through a multiplexer on tag_slot, gave the same value later: the column select then reached the read multiplexers
+  // of both survivor memories, 1.1 mm apart, at 2.7 ns, and the read into slot_diff missed setup at placement
+  // (runs/placed_timing.rst, fifth base).
+  logic [2:0] issued_x0_1;
+  logic [2:0] issued_x0_2;
+
+  always_ff @(posedge clk) begin
+    issued_x0_1 <= next_x0;
+    issued_x0_2 <= issued_x0_1;
+  end
+
   assign slot_a = tag_slot[2];
-  assign survivor = entry(dec_data0, slot_x0[slot_a]);
+  assign survivor = entry(dec_data0, issued_x0_2);
   assign x2 = survivor[2:0];
   assign xc = gmsk ? x2 + 3'd4 : survivor[3] ? x2 + 3'd1 : x2 - 3'd1;
 
@@ -217,13 +236,12 @@ module traceback #(
   always_ff @(posedge clk) begin
     if (issue) begin
       slot_position[issue_position[1:0]] <= issue_position;
-      slot_x0[issue_position[1:0]] <= next_x0;
       slot_x1[issue_position[1:0]] <= next_x1;
     end
     if (tag[2]) begin
       slot_x2[slot_a] <= x2;
       slot_xc[slot_a] <= xc;
-      slot_diff[slot_a] <= entry(diff_data0, slot_x0[slot_a]);
+      slot_diff[slot_a] <= entry(diff_data0, issued_x0_2);
     end
     if (tag[4])
       slot_y1[slot_b] <= dec_data1[4 * slot_x1[slot_b] +: 3];
@@ -324,5 +342,8 @@ module traceback #(
   a_job_idle: assert property (@(posedge clk) disable iff (!rst_n) job_valid |-> idle);
   a_port1_single: assert property (@(posedge clk) disable iff (!rst_n) !(tag[2] && tag[5]));
   a_queue_room: assert property (@(posedge clk) disable iff (!rst_n) push |-> stored < 3'(DEPTH) || pop);
+
+  // the two copies of the job's buffer never differ
+  a_buffer_copies: assert property (@(posedge clk) disable iff (!rst_n) job_buffer == read_buffer);
 
 endmodule
