@@ -7,8 +7,10 @@ one that ends without. Each route that names a congestion report writes that rep
 writes it with the markers of an earlier route, with a warning; such reports are listed as stale, so that the
 congestion picture leaves them out.
 
-With --check the script fails when the full route or the last update before detailed routing leaves any edge over.
-It also fails when the log holds no full route, or an overflow line that follows no route.
+With --check the script fails when the full route or the last update before detailed routing leaves any edge over,
+unless --pending names a file in which the row flow:global_route lists the miss; it then prints the miss and passes.
+It fails when the log holds no full route, or an overflow line that follows no route, and when the row is listed but
+no edge is over, so that a stale row is found.
 """
 
 import argparse
@@ -54,6 +56,7 @@ def main():
     parser.add_argument("--stale", help="file that gets the names of the stale congestion reports, one a line")
     parser.add_argument("--check", action="store_true",
                         help="fail if the full route or the last update leaves an edge over")
+    parser.add_argument("--pending", help="signoff/pending, whose row flow:global_route lists a known miss")
     args = parser.parse_args()
 
     try:
@@ -82,10 +85,24 @@ def main():
                     stale.write(route["report"].rsplit("/", 1)[-1] + "\n")
 
     if args.check:
+        listed = False
+        if args.pending:
+            try:
+                with open(args.pending) as pending:
+                    listed = any(line.split()[:1] == ["flow:global_route"] for line in pending)
+            except OSError as error:
+                print(f"grt_overflow: {error}")
+                return 1
         failed = [name for name, route in (("full route", routes[0]), ("last update", routes[-1]))
                   if route["edges"]]
         if failed:
             print("FAIL: gcell edges over capacity after the " + " and the ".join(failed))
+            if listed:
+                print("listed in signoff/pending as flow:global_route")
+                return 0
+            return 1
+        if listed:
+            print("FAIL: no gcell edge over capacity, but signoff/pending still lists flow:global_route")
             return 1
         print("PASS: no gcell edge over capacity after the full route and after the last update")
     return 0
