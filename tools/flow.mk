@@ -227,7 +227,7 @@ $(GRT_DIR)/grt.def: $(GRT_DIR)/inputs.sha $(CTS_DIR)/cts.def
 	$(ORFS_LATE_MAKE) do-5_1_grt > $(@D)/grt.log 2>&1 || { tail -40 $(@D)/grt.log; exit 1; }
 	cp $(LATE_RESULTS)/5_1_grt.odb $(@D)/grt.odb
 	cp $(LATE_RESULTS)/5_1_grt.sdc $(@D)/grt.sdc
-	python3 scripts/grt_overflow.py $(@D)/grt.log --stale $(@D)/stale_reports.txt > $(@D)/overflow.txt \
+	python3 tools/grt_overflow.py $(@D)/grt.log --stale $(@D)/stale_reports.txt > $(@D)/overflow.txt \
 	  || { cat $(@D)/overflow.txt; exit 1; }
 	cat $(@D)/overflow.txt
 	# a route without overflow writes no full report, and its updates write an earlier route's markers
