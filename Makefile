@@ -35,7 +35,7 @@ placed-slack: place
 
 # no gcell edge over capacity after the full global route and after its last update before detailed routing
 grt-overflow: grt
-	python3 scripts/grt_overflow.py --check --pending signoff/pending $(GRT_DIR)/grt.log
+	python3 tools/grt_overflow.py --check --pending signoff/pending $(GRT_DIR)/grt.log
 
 ci: model cases docs bench mutants xcheck equivalence place early floorplan-check placed-slack grt-overflow route route-check \
 	scan-shift equivalence-layout

@@ -3,7 +3,7 @@
 # over capacity, in up to three passes. After the timing repair and the last recovery a few single edges stayed one
 # track over, in other places at each thread count (runs/route_global_congestion.rst, runs 19 and 20). Three more
 # updates with no change give the router those passes again before detailed routing. The command line is printed
-# first, as for the stage's own routes, so that scripts/grt_overflow.py counts each update.
+# first, as for the stage's own routes, so that tools/grt_overflow.py counts each update.
 foreach pass {1 2 3} {
   global_route -start_incremental
   set report $::env(REPORTS_DIR)/congestion_post_update_$pass.rpt

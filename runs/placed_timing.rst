@@ -269,19 +269,73 @@ edges over capacity after the full route and after the last update. Neither was 
 close the path: the fourth base's routed layout meets setup at the slow corner (``runs/signoff_runs.rst``, record run
 of the fourth base). The ``placed_setup_slack`` row is back in ``signoff/pending``.
 
+Fifth base
+----------
+
+The fifth base changes the traceback's RTL (commit 3600f2a) and nothing in the flow. Each figure below is ``make
+THREADS=8 placed-slack`` from a build folder that started empty, with the fourth base's flow, on the RTL of commit
+3600f2a or, for the trial named, on that RTL without its second change.
+
+Two changes, each for a path that this report showed:
+
+- The job buffer register ``read_buffer`` drove both the survivor store's read select and the parity sent on to the
+  merge and the 16 LLR lanes. Placement put it between the two groups of loads, at the east edge. ``job_buffer``, a
+  second register loaded in the same cycle with the same value, now drives ``tb_parity`` and ``done_parity``, and
+  ``read_buffer`` drives only the store. The assertion ``a_buffer_copies`` holds the two equal.
+- The column that picks the survivor and difference entries out of the read words came from ``slot_x0[slot_a]``, a
+  multiplexer on ``tag_slot`` over four slot registers. The position that ``tag[2]`` marks was issued two cycles
+  before, so its column is the ``next_x0`` of that cycle, and a two-stage pipeline of ``next_x0``
+  (``issued_x0_1``, ``issued_x0_2``) now gives it straight from a register. ``slot_x0`` had no other reader and is
+  gone. A slot register was written again only four issues later, so the pipeline gives the value that it held
+  whenever ``tag[2]`` is set.
+
+The first change alone (a trial netlist, not committed) moved the miss to the backward traceback: -1.243 ns from
+``tag_slot[3]`` through the slot multiplexer and the column select to ``slot_diff[6]``, whose select reached
+multiplexers at both difference SRAMs' read pins, 1.1 mm apart, at 2.7 ns and then crossed the survivor group four
+times. With both changes the placement meets setup at the slow corner, and every stage holds the revision B budget
+of 0.485 ns:
+
+=============  ===================  ===========================  =============================================
+Stage          Fourth base slack    Fifth base slack (arrival)   Worst path, fifth base
+=============  ===================  ===========================  =============================================
+trellis S0     +1.241               +1.360 (7.855)               ``u_engine_bwd.u_trellis.group_term_i[0]`` to
+                                                                 ``s1_offset_i[41]``
+trellis S1     +0.804               +0.981 (8.194)               ``u_engine_bwd.u_trellis.s1_survivor_q[104]``
+                                                                 to ``s2_magnitude_q[22]``
+trellis S2     +0.746               +0.985 (8.237)               ``u_engine_fwd.u_trellis.s2_metric[96]`` to
+                                                                 ``s3_candidate[239]``
+trellis S3     +0.877               +0.746 (8.474)               ``u_engine_bwd.u_trellis.gmsk_q`` to
+                                                                 ``sv_diff[14]``
+prefilter      +1.065               +1.045 (8.160)               ``u_engine_fwd.u_prefilter.sample[21]`` to
+                                                                 ``iq_high[17]``
+traceback      -0.458               +0.639 (8.592)               ``u_engine_bwd.u_traceback.tag_slot[13]`` to
+                                                                 ``queue[94]``
+merge          +1.418               +1.349 (7.669)               ``out_ready`` to
+                                                                 ``u_merge.u_egress.out_data_q[5]``
+ingress        +2.413               +2.358 (6.662)               ``in_valid`` to
+                                                                 ``u_ingress.cfg_rel_cap_q[2]``
+=============  ===================  ===========================  =============================================
+
+::
+
+    placed timing, func mode, slow corner
+    wns max 0.000
+    tns max 0.000
+
+The synthesized netlist has 113,784 cells (fourth base 113,792). The testbench (``make bench``: 16 of 16 items,
+burst interval 2,161 cycles and latency 2,247, as before) and the traceback's unit testbench in both directions pass
+on the new RTL, and the unit testbench fails on its corrupted vectors. The mutant check (``make mutants``, 4 threads)
+passed with the same six survivors as before (``runs/mutant_survivors.rst``). ``placed_setup_slack`` left
+``signoff/pending``.
+
 Still open
 ----------
 
-- The traceback has 0.134 ns of slack, short of the 0.485 ns that revision B needs. Its path runs from
-  ``tag_slot`` through the selection of survivor read data held beside four memories. On the fourth base's placement
-  its read select path misses by 0.458 ns (Fourth base above).
-- S1 holds the budget by 76 ps, less than the variation between placements.
+- Placement moves a stage by up to 0.5 ns between runs that differ little. On the fifth base the least margin over
+  the revision B budget is S3's, 0.261 ns.
 - Synthesis still misses its 8.5 ns aim by 0.74 ns by its own estimate, on the path from ``gmsk_q`` to ``sv_diff``.
 - The clock tree stage legalizes cells again. Unless it runs ``flow/region_members.tcl`` first, it moves cells out of
   the regions as described above.
-- ``flow/reset_tree.tcl``, ``flow/region_members.tcl`` and ``flow/place_repair.tcl`` are not yet among the inputs
-  that decide whether ``make`` places again, so an edit of them alone leaves an old placement. Every figure of the
-  second base comes from a build folder that started empty.
 
 Unchecked
 ---------

@@ -12,7 +12,7 @@ third base (run 14, commit a418a59), which changes only the clock tree, left 21 
 
 That cluster is the compare-select network of the trellis (runs 16 to 20 below). Placed with room around its cells,
 the full route leaves no edge over capacity, and with three more updates at the end of the stage the last update
-before detailed routing leaves none either. ``make grt-overflow`` (``scripts/grt_overflow.py``) checks both from the
+before detailed routing leaves none either. ``make grt-overflow`` (``tools/grt_overflow.py``) checks both from the
 stage's log. The fourth base (run 21, commit df9a20f) is built so.
 
 Congestion map
@@ -249,3 +249,68 @@ equivalence-layout``) shows that no register depends on ``scan_in`` then. Run 19
 check with +0.771 ns of setup at the slow corner and +0.114 ns of hold at the fast corner, its worst slew 0.682 ns,
 and the routed hold stage found nothing to repair in either mode at any corner (the shift mode's worst hold at the
 typical corner was +0.206 ns before it).
+
+Runs 22 to 28: the fifth base
+-----------------------------
+
+The fifth base (run 22) is the fourth base's flow on the traceback RTL of commit 3600f2a (``runs/placed_timing.rst``,
+fifth base). Its placement differs from the fourth base's everywhere, as any netlist change makes it, and its global
+route leaves 4 edges over after the full route and 4 after the last update, each one track over with free tracks. Three
+of the full route's edges stand in the backward trellis region (x 2,346 to 2,525 um, y 635 to 649 um) and one in the
+forward region (x 2,381 um, y 1,684 um); the tightest gcell is at x 2,512 um, y 635 um (114%), and 0.9% of the die is
+above 100%. After the last update three edges stand in the trellis regions and one at the LLR store's north-west
+corner (x 2,843 um, y 1,442 um). Detailed routing clears them, and the route check passes.
+
+In a 210 um by 50 um box round the backward edges the cells fill 59% of the area, against 45% for the region; they are
+159 ``o22ai_1``, 63 ``a221o_1``, 50 ``a22o_1`` and 46 scan flops among others, 4-input gates with five or six pins on
+three to five sites. By the registers that they feed they belong to the stage 0 network (the cone into the
+``s1_survivor`` and ``s1_offset`` registers) and the stage 1 network (into ``s2_magnitude``). The nets over the edges
+are trellis nets and the repair buffers' nets between trellis gates. The placer does not widen cells for their pin
+count.
+
+Each trial below started from run 22 and was judged at global route. Runs 23, 25 and 26 change only the global-route
+stage and start from run 22's tree; runs 24, 27 and 28 place again. Slow max is the stage's own estimate at global
+route (run 22: +0.619 ns).
+
+===  ==============================================================  =======  ==========  ====  ======  ======  ====
+Run  Change from run 22                                              Threads  Trial       Full  Design  Timing  Last
+                                                                              routes
+===  ==============================================================  =======  ==========  ====  ======  ======  ====
+22   none: the fifth base at commit 3600f2a                          8        none        4     7       5       4
+23   a trial route before the full route; cells within one gcell     4        4, 6, 7     6     12      7       5
+     of each edge over get one empty site each side and are
+     legalized again, up to three rounds
+24   room for the stage 0 network: one empty site each side of its   8        none        4     9       6       4
+     16,070 cells in global placement
+25   global routing without timing weights                           8        none        4     23      3       3
+     (``-critical_nets_percentage 0``)
+26   a trial route before the full route; capacity of the edge's     8        4, 59       --    --      --      --
+     layer cut by a further tenth in three by three gcells round
+     each edge over
+===  ==============================================================  =======  ==========  ====  ======  ======  ====
+
+Spreading the cells at the edges (run 23) moved the overflow and added to it: each round's full route found edges
+elsewhere. The stage 0 room (run 24) left 4 edges again, now at x 2,401 to 2,415 um, y 718 to 773 um in the backward
+region and x 2,401 um, y 1,670 um in the forward one, in boxes whose cells still fill 57%; its placement met setup
+(traceback +0.468 ns, S3 +0.713 ns) and the stage's estimate was +1.054 ns. Routing without timing weights (run 25)
+gave the same 4 edges after the full route and 3 after the last update, for 0.18 ns of the stage's setup estimate
+(+0.440 ns). Cutting capacity round the edges (run 26) left 59 edges over the cut capacity in the second trial, and the
+stage stopped there (no full route, marked --). None was kept.
+
+Two more runs were placed on the fourth base's netlist (the synthesized netlist of commit df9a20f, in a build folder
+whose synthesis came from that commit), so they compare with run 21 (0, 1, 4, 2 and last 0):
+
+===  ==============================================================  =======  ====  ======  ======  ====  ===========
+Run  Change from run 21                                              Threads  Full  Design  Timing  Last  Placed WNS
+===  ==============================================================  =======  ====  ======  ======  ====  ===========
+27   room for the stage 0 network, two sites each side               8        1     1       4       1     -0.297 ns
+28   room for the stage 0 and stage 1 networks, one site each side   8        24    47      29      25    -0.259 ns
+===  ==============================================================  =======  ====  ======  ======  ====  ===========
+
+Room for more of the trellis than the compare-select network made the route worse on that netlist, and each missed
+setup at placement in the backward channel table (``addend_q``), which the wider trellis pushed away.
+
+The fifth base is kept with its 4 edges: the RTL change closes a setup miss at placement and lifts the traceback above
+revision B's budget, and the edges are single tracks that detailed routing clears. ``signoff/pending`` lists them as
+``flow:global_route``, and ``make grt-overflow`` prints the miss and passes while the row stands (it fails on a stale
+row, and without the row on this log).
