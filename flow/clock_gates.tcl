@@ -2,11 +2,16 @@
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # unit clock gates
-# The gates enter the tree builder where global placement put them, together near the middle of the die between the
-# units, and the builder then moves each one (the specification gives where they end). Moved beforehand to the mean
-# position of the registers and SRAMs that each clocks, they gave 0.6 to 1.1 ns more insertion delay after routing,
-# because each engine's branch also reaches its burst store SRAMs at the west edge. This step only reports where they
-# start.
+# Global placement puts the four gates together near the middle of the die, at the west end of the box of the core
+# clock's root net (the gates and the 118 registers that the clock reaches ungated), since each gate's 9,650-pin
+# output net weighs little in placement while its input and enable nets are short. The tree builder, left free, moved
+# each gate to the root of the branch that it built below it, anew with each placement: on the fifth base's placement
+# the backward gate went 600 um south, among the survivor SRAMs, the register latency spread over 1.03 ns at the slow
+# corner and the tree needed 413 hold buffers. Held FIRM where global placement put them, which the builder keeps, the
+# same placement gave a spread of 0.76 ns, 244 hold buffers and 0.36 ns more routed setup slack
+# (runs/route_clock_tree.rst, sixth base). Moved instead to the mean position of the registers and SRAMs that each
+# clocks, they gave 0.6 to 1.1 ns more insertion delay (first base), and to the centre of their clock pins' box 0.39 ns
+# more (trial 7), because each engine's branch also reaches its burst store SRAMs at the west edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gates [lsort [lmap inst [$block getInsts] {
@@ -19,7 +24,8 @@ if {[llength $gates] != 4} {
 foreach gate $gates {
   set sinks [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
   set box [$gate getBBox]
-  puts [format "clock gate %s at %.1f %.1f, %d sinks" [$gate getName] [expr {[$box xMin] / double($dbu)}] \
+  $gate setPlacementStatus FIRM
+  puts [format "clock gate %s held at %.1f %.1f, %d sinks" [$gate getName] [expr {[$box xMin] / double($dbu)}] \
     [expr {[$box yMin] / double($dbu)}] $sinks]
 }
 
