@@ -95,8 +95,10 @@ marked planned.
        carry-save tree for the squares and the metric add, and a 0.4 ns
        setup margin in revision A's repair.
      - placed timing per stage at the slow corner, and revision B's ECO
-       round 1, which met 9.615 ns at sign-off with 11 cells resized
-       (``runs/revb_round1.rst``)
+       round 1, which met 9.615 ns at sign-off with 11 cells resized on the
+       first base and with none changed on the sixth (+0.651 ns;
+       ``runs/revb_round1.rst``); on the sixth base every stage holds 7.5 ns
+       at placement (``runs/placed_timing.rst``, fifth base)
    * - R8
      - A latency taken from a back-to-back run includes the wait for the
        previous burst, about 2,223 cycles against 1,400, while the limit
@@ -133,7 +135,9 @@ marked planned.
        base no gcell edge at the LLR store is over capacity. On the fourth
        base, whose compare-select networks are placed with room, no edge is
        over capacity after the full route or after the last update before
-       detailed routing (``make grt-overflow``, in CI)
+       detailed routing (``make grt-overflow``, in CI). The sixth base leaves
+       2 single edges one track over in the backward trellis region, none at
+       a macro, listed in ``signoff/pending`` as ``flow:global_route``
    * - S1
      - At usual channel gains the metric difference between the survivor and
        its neighbour is in the hundreds, so the 4-bit difference saturates
@@ -173,9 +177,9 @@ marked planned.
        ``out_*`` timing at 9.615 ns after the clock tree is built.
      - sign-off clocks check (fifth run), ``out_*`` timing at 9.615 ns
        after the clock tree (``make out-budget-b``, +0.855 ns setup), and
-       revision B's whole sign-off run. The fourth base keeps the egress registers at 3.90 to
-       3.95 ns of latency at the slow corner, 0.01 ns before the mean, not on a short branch, and meets
-       ``out_*`` at 9.615 ns with +0.583 ns setup
+       revision B's whole sign-off run. The sixth base keeps the egress registers at 4.11 to
+       4.15 ns of latency at the slow corner, 0.04 ns before the mean, not on a short branch, and meets
+       ``out_*`` at 9.615 ns with +0.668 ns setup
    * - S5
      - With ``out_ready`` registered the egress sees a stop one cycle late,
        so it either drops a beat that the receiver did not take or has to

@@ -799,8 +799,9 @@ Clock tree
 edge, at x = 2,106 um and x = 2,122 um. Each clock has a tree of its own, and
 no cell is shared between them. The figures in this section are late
 arrivals of the rising clock edge with the 5% late derate, from the project's
-clock report (``make clock-report``, ``flow/clock_report.tcl``) on the fourth
-base's final layout (commit df9a20f), extracted with the sign-off's rules.
+clock report (``make clock-report``, ``flow/clock_report.tcl``) on the sixth
+base's final layout (record run at commit ec93dbf), extracted with the
+sign-off's rules.
 *Clock structure of the frozen base* describes the first base. Figures on
 an SRAM clock pin or an SRAM path are estimates, because the macros have a
 typical view only.
@@ -808,16 +809,16 @@ typical view only.
 Root and trunk
 --------------
 
-The root of ``core_clk`` is a ``buf_12`` at the pin. The trunk, 38 cells that
-the tree builder made from the pin to the unit gates and the ungated sinks,
-takes the clock south to the middle of the die. The ungated sinks, about 120
+The root of ``core_clk`` is a ``buf_12`` at the pin. The trunk, 28 buffers and
+inverters that the tree builder made from the pin to the unit gates and the
+ungated sinks, takes the clock south to the middle of the die. The ungated sinks, about 120
 pins, are the reset and handshake synchronizers of ``u_clock_reset`` and the
 core half of the ring node's synchronizers, and the trunk delays them to the
 latency of the gated registers.
 
-``ring_clk`` has a tree of 26 cells from its pin, with no gate. It reaches
-the 228 ring-domain registers at 1.247 to 1.259 ns at the slow corner, about
-2.7 ns ahead of ``core_clk``. The tree builder places each clock's root where
+``ring_clk`` has a tree of 29 cells from its pin, with no gate. It reaches
+the 228 ring-domain registers at 1.274 to 1.290 ns at the slow corner, about
+2.9 ns ahead of ``core_clk``. The tree builder places each clock's root where
 it balances the tree best, which for ``ring_clk`` was among the ring
 registers, 650 um from the pin. The flow moves every clock port's root cell
 back beside its pin after the tree, so that the port drives a short wire.
@@ -826,34 +827,37 @@ Unit clock gates
 ----------------
 
 Global placement puts the four unit gates (see Clock gating) together near
-the middle of the die, between the units, and the tree builder moves each
-one when it builds the tree below it. On the fourth base it left the engine
-gates near the middle of the die west of the trellis regions, the ingress gate
-beside the burst store at the west edge and the merge gate beside the merge
-region. No step of the flow places them by a rule of its own. The builder
-places them anew on each placement: on a trial placement of the same
-floorplan it put the engine gates about 300 um further west, and the core
-clock's insertion delay came out 0.5 ns longer. Placed by script at the
-centre of the box that their clock pins span, the gates gave 0.39 ns more
-insertion delay than the builder's choice on that trial, and from the units'
-centres each engine's branch had to run back about 2 mm to the burst store
-SRAMs on the west edge, with 0.6 to 1.1 ns more insertion delay (a trial on
-the first base).
+the middle of the die, at the west end of the box of the core clock's root
+net, where their short clock and enable nets pull them; each gate's output
+net, with 236 to 9,651 clock pins, weighs little there. The flow holds the
+gates FIRM at those places while the tree is built (``flow/clock_gates.tcl``),
+so that the builder builds each branch from its gate instead of moving the
+gate to the root of the branch. Left to move them, the builder put them
+anew on each placement: on the fifth base it took the backward gate 600 um
+south among the survivor SRAMs, and the registers' latency spread over
+1.03 ns at the slow corner, against 0.76 ns with the gates held on the same
+placement (*Clock tree: gate placement and slew aim*, fifth and sixth
+bases). Placed by
+script at the centre of the box that their clock pins span, the gates gave
+0.39 ns more insertion delay than the builder's choice on a trial, and from
+the units' centres each engine's branch had to run back about 2 mm to the
+burst store SRAMs on the west edge, with 0.6 to 1.1 ns more insertion delay
+(a trial on the first base).
 
 ==========  ===============  ==================  ======  ==============  ==============
 Gate        Cell             Origin (um)         Sinks   CLK, GCLK ss    CLK, GCLK ff
 ==========  ===============  ==================  ======  ==============  ==============
-forward     ``sdlclkp_4``    1,940, 1,409        9,655   0.826, 1.216    0.326, 0.448
-backward    ``sdlclkp_1``    2,009, 1,006        9,655   0.899, 1.269    0.353, 0.477
-ingress     ``sdlclkp_4``    496, 1,248          236     1.977, 2.391    0.735, 0.868
-merge       ``sdlclkp_4``    2,557, 1,248        876     2.330, 2.886    0.850, 1.029
+forward     ``sdlclkp_4``    2,185, 1,175        9,651   0.856, 1.169    0.330, 0.423
+backward    ``sdlclkp_4``    2,183, 1,140        9,650   0.898, 1.548    0.353, 0.566
+ingress     ``sdlclkp_4``    2,170, 1,140        236     1.642, 2.069    0.609, 0.750
+merge       ``sdlclkp_4``    2,415, 1,189        876     2.466, 3.049    0.906, 1.088
 ==========  ===============  ==================  ======  ==============  ==============
 
 Sinks counts the register and SRAM clock pins below each gate. Because the
-gates sit near the root, their enables are captured 1.6 to 3.1 ns at the slow
+gates sit near the root, their enables are captured 1.6 to 3.5 ns at the slow
 corner before the registers that launch them. That is the price of gating high
 in the tree for the idle limit, and the gates' own setup checks still keep
-1.08 to 1.84 ns of slack.
+1.34 to 2.05 ns of slack.
 
 Branches
 --------
@@ -870,9 +874,10 @@ long branches are enlarged after the tree.
 SRAM clock pins hang below their unit's gate. Port 0 of the burst store runs on
 the ingress branch and port 1 on the reading engine's branch, the survivor
 SRAMs on their engine's branch and the LLR store on the merge branch. No step
-of the flow balances the SRAM clock pins on their own. On the fourth base each
-read port's clock pin lands between 0.21 ns before and 0.31 ns after the mean
-of the registers that capture its read data (0.16 ns before and 0.19 ns after
+of the flow balances the SRAM clock pins on their own. On the sixth base each
+read port's clock pin lands between 0.23 ns before and 0.13 ns after the mean
+of the registers that capture its read data (0.21 ns before and 0.31 ns after
+on the fourth base, 0.16 ns before and 0.19 ns after
 on the third base).
 
 The ingress port registers hang on the ingress branch and the ring port
@@ -887,23 +892,25 @@ Insertion delay
 =============================  ======  =====================  =====================
 Sinks                          Pins    ss, min to max (ns)    ff, min to max (ns)
 =============================  ======  =====================  =====================
-``core_clk`` registers         20,514  3.465 to 4.159         1.288 to 1.560
-forward trellis registers      6,894   3.688 to 4.023         1.409 to 1.484
-backward trellis registers     6,894   3.957 to 4.159         1.470 to 1.560
-SRAM clock pins                26      3.481 to 4.142         1.270 to 1.531
-ingress port registers         58      3.465 to 3.680         1.288 to 1.378
-egress port registers          104     3.895 to 3.947         1.412 to 1.444
-``ring_clk`` registers         228     1.247 to 1.259         0.485 to 0.500
-ring port registers            18      1.247 to 1.259         0.485 to 0.500
+``core_clk`` registers         20,504  3.682 to 4.446         1.359 to 1.625
+forward trellis registers      6,894   3.848 to 4.114         1.442 to 1.521
+backward trellis registers     6,894   4.168 to 4.408         1.532 to 1.625
+SRAM clock pins                26      3.715 to 4.363         1.393 to 1.605
+ingress port registers         58      3.905 to 3.978         1.447 to 1.468
+egress port registers          104     4.108 to 4.150         1.470 to 1.497
+``ring_clk`` registers         228     1.274 to 1.290         0.502 to 0.514
+ring port registers            18      1.285 to 1.290         0.511 to 0.513
 =============================  ======  =====================  =====================
 
-The mean ``core_clk`` register latency is 3.949 ns at the slow corner and
-1.466 ns at the fast corner. The spread between registers is 0.694 ns and
-0.271 ns. Inside each trellis it is 0.20 to 0.34 ns at the slow corner, and
-the two engine branches' trellis registers are 0.10 ns apart on average. On
-the third base the spread was 0.850 ns, and on the second base, built with
-the regions in place, 1.300 ns. The worst slew in the tree is 0.565 ns at the
-slow corner, on a branch cell's input, and 0.167 ns at a register clock pin.
+The mean ``core_clk`` register latency is 4.174 ns at the slow corner and
+1.534 ns at the fast corner. The spread between registers is 0.763 ns and
+0.265 ns. Inside each trellis it is 0.24 to 0.27 ns at the slow corner, and
+the two engine branches' trellis registers are 0.29 ns apart on average. On
+the fifth base, with the gates moved by the builder, the spread was 1.032 ns,
+on the fourth 0.694 ns, on the third 0.850 ns, and on the second base, built
+with the regions in place, 1.300 ns. The worst slew in the tree is 0.456 ns at
+the slow corner, at the backward gate's output, and 0.172 ns at a register
+clock pin.
 
 Skew budget
 -----------
@@ -916,19 +923,19 @@ delay on the parts of the two clock paths that are not shared, and the common
 part is given back as reconvergence pessimism.
 
 The trellis stage budget (see Trellis hardware) allows 0.1 ns of clock OCV
-and no latency difference. On the fourth base's worst register-to-register
-setup path by the clock report (``u_engine_fwd.u_trellis.s1_survivor_i[68]`` to
-``s2_magnitude_i[72]``, +0.666 ns) launch and capture clock arrive together,
-and the derates take their share of the clock paths that the two do not
-share. Both come out of the 0.4 ns setup margin that revision A's
+and no latency difference. On the sixth base's worst register-to-register
+setup path by the clock report (``u_engine_bwd.u_trellis.s1_survivor_q[145]``
+to ``s2_magnitude_q[86]``, +0.924 ns) the capture clock arrives 0.079 ns
+before the launch clock, and the derates take their share of the clock paths
+that the two do not share. Both come out of the 0.4 ns setup margin that revision A's
 timing repair keeps.
 
 Port budgets count from the mean clock arrival at the port registers (see
 Clocks), so the latency of the port branches uses none of the 3.8, 4.8 and
 22 ns budgets. Only a port register's distance from that mean does, and the
 sign-off's clocks check bounds it at 0.5 ns in a design with SRAMs. On the
-fourth base the egress registers stand 0.01 ns before the mean and the
-ingress registers 0.45 ns before it.
+sixth base the egress registers stand 0.04 ns before the mean and the
+ingress registers 0.25 ns before it (0.45 ns on the fourth base).
 
 Hold is checked with 0.05 ns of uncertainty, and a path whose capture clock
 arrives after its launch clock gives up that difference in full. The timing
@@ -940,11 +947,12 @@ Skew on purpose
 No skew is used on purpose. The flow sets no clock latency on a pin and has no
 useful-skew step, and the builder's skew aim of 0.3 ns bounds what it may
 spend on data paths. The builder reports that it found nothing to gain by skew
-on purpose. On the fourth base 541 trellis paths lie within 1.0 ns of failing
-at the slow corner, and the latency difference helps 146 of them, by up to
-0.21 ns; on the third base only four lay within 1.0 ns. At the fast corner the
-spread is, by the clock report's estimate, what forces 107 of the 403 hold
-buffers (246 of 476 on the third base, 527 of 936 on the second). *Clock
+on purpose. On the sixth base 5 trellis paths lie within 1.0 ns of failing
+at the slow corner, and the latency difference works against all 5, by up to
+0.08 ns; on the fourth base 541 lay within 1.0 ns and it helped 146 of them.
+At the fast corner the spread is, by the clock report's estimate, what forces
+153 of the 449 hold buffers (107 of 403 on the fourth base, 246 of 476 on the
+third, 527 of 936 on the second). *Clock
 structure of the frozen base* has the analysis by unit and stage for the first
 base.
 
@@ -996,7 +1004,8 @@ fill cells, decap cells and antenna diodes, because those carry no logic and
 the fill is placed again in every round. Clock tree cells, clock gates and the
 13 SRAMs are counted, since each is an instance of the netlist. An instance is
 added if its name is new, resized if its cell changed, and moved if its place
-or orientation changed. The fourth base holds 143,258 counted instances, so a
-round may add or resize at most 4,297 and move at most 7,162 (both rounded
-down); the third base held 142,812, the second 147,014 and the first 144,529. The same count stands in the revision B
+or orientation changed. The sixth base holds 142,544 counted instances, so a
+round may add or resize at most 4,276 and move at most 7,127 (both rounded
+down); the fourth base held 143,258, the third 142,812, the second 147,014 and
+the first 144,529. The same count stands in the revision B
 sign-off goals on the frozen figures.

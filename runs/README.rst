@@ -396,6 +396,43 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,792
      - ``signoff_runs.rst``
+   * - trial: fourth base's flow with the job buffer copied in the traceback RTL
+     - placement
+     - -1.243 (backward traceback column select)
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``placed_timing.rst``
+   * - fifth base, commit 3600f2a: the traceback's job buffer copy and column pipeline
+     - whole sign-off, revision A; revision B's sign-off killed (out of memory)
+     - +0.639 at placement, +0.673 (A), +0.412 at 9.615 ns by the round
+     - 0
+     - +0.113 (func and shift, ff)
+     - 4 edges (4 after repair)
+     - 0
+     - 113,784
+     - ``signoff_runs.rst``, ``placed_timing.rst``
+   * - trials on the fifth base: spreading at the edges over, stage 0 room, routing without timing weights, capacity
+       cuts (runs 23 to 28)
+     - global route
+     - not read
+     - not read
+     - not run
+     - 2 to 25 edges
+     - not run
+     - 113,784 (113,792 in runs 27 and 28)
+     - ``route_global_congestion.rst``
+   * - sixth base, commit ec93dbf: the fifth base with the unit clock gates held where global placement puts them
+     - whole sign-off, both levels
+     - +1.036 (A), +0.651 at 9.615 ns
+     - 0
+     - +0.126 (func and shift, ff)
+     - 2 edges (2 after repair)
+     - 0
+     - 113,784
+     - ``signoff_runs.rst``, ``route_clock_tree.rst``
 
 Routed base: partial sign-off
 -----------------------------

@@ -17,6 +17,9 @@ Survivors
 The sign-off runs of the second and third bases (the release run at commit 7fb93e8 and the record run at commit
 d8e5fb0) name the same six survivors, 1, 3, 14 and 23 over all modules and 90 and 109 in control logic. The draw
 numbers the step count mutant 3, where this record gave it as 2.
+The traceback RTL of commit 3600f2a (fifth base) changed no survivor: ``make mutants`` at 4 threads on it and the
+sign-off runs of the fifth and sixth bases' record runs (commits 822dc6c and ec93dbf) name the same six, with 86.7%
+over all modules and 90.0% in control logic.
 
 .. list-table::
    :header-rows: 1

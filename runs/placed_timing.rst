@@ -328,6 +328,9 @@ on the new RTL, and the unit testbench fails on its corrupted vectors. The mutan
 passed with the same six survivors as before (``runs/mutant_survivors.rst``). ``placed_setup_slack`` left
 ``signoff/pending``.
 
+The sixth base keeps this placement (the record run of commit ec93dbf placed the same ``placed.def``, MD5
+841384a6...) and changes only how the clock tree is built after it.
+
 Still open
 ----------
 

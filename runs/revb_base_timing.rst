@@ -150,3 +150,33 @@ time for setup (one exception more, 10 against 9, over 168 endpoints against 164
 +0.422 ns at ss and +0.112 ns of hold at ff, 2 ps from the sign-off. The port skew is 0.481 ns, within the 0.5 ns
 that sign-off allows port registers in a design with SRAMs: the ingress registers stand 0.45 ns before the mean
 register arrival at the slow corner (``doc/specification.rst``, Clock tree).
+
+Sixth base
+----------
+
+``make signoff`` at commit ec93dbf timed the sixth base's final layout at 9.615 ns the same way (``make
+eco-b-base-timing``, into ``build/signoff_b_timing``). All 8 checks that it ran passed::
+
+    figures: period_ns=9.615 setup_slack_ns=0.65115 hold_slack_ns=0.12616 timed_endpoints=86369 exceptions=10 excepted_endpoints=168 max_delays_ns=9.615
+
+===============================  =====================  =====================
+Sign-off item                    Worst slack (ns)       Failing endpoints
+===============================  =====================  =====================
+setup, func, ss                  +0.651                 0 (TNS 0)
+setup, func, tt                  +2.303                 0
+setup, func, ff                  +2.948                 0
+hold, func, ss                   +0.580                 0
+hold, func, ff                   +0.126                 0
+hold, shift, ff                  +0.126                 0
+recovery, func, ss               +2.115                 0
+===============================  =====================  =====================
+
+No endpoint fails at 9.615 ns, and none is under the round's 0.15 ns margin, so the failing set by class is empty.
+The worst setup path at the slow corner is the ``out_ready`` port path into the egress registers
+(``u_merge.u_egress.out_data_q[19]``, +0.651 ns). The worst register-to-register path into a trellis stage, by the
+clock report of revision B's final layout at 9.615 ns (``build/checks_b/clocks/clock_slow.rpt``), is the backward
+engine's S1 (``s1_survivor`` to ``s2_magnitude``, +0.539 ns), and 860 trellis paths lie within 1.0 ns of failing
+there. The ECO session's own timer read +0.643 ns at ss and +0.126 ns of hold at ff, 8 ps and 0 ps from the sign-off.
+The port skew is 0.297 ns: the ingress registers stand 0.25 ns before the mean register arrival at the slow corner
+(``doc/specification.rst``, Clock tree).
+

@@ -195,3 +195,30 @@ Its supply wires (75,329 on ``VGND``, 77,089 on ``VPWR``, none missing or new), 
 (8 chains, 2,657 shift cycles), power ratio (0.96% at 9.615 ns) and ``out_*`` check (+0.583 ns setup, +1.128 ns hold
 at ``out_ready``) passed, and ``okara_eq_b`` gave SIGNOFF PASS with 30 checks passed, setup +0.424 ns at the slow
 corner and hold +0.112 ns (``runs/signoff_runs.rst``, record run of the fourth base).
+
+Round 1 on the sixth base
+-------------------------
+
+``make signoff`` at commit ec93dbf ran the same script on the sixth base. The base had no endpoint under the round's
+0.15 ns margin at 9.615 ns, and the round changed nothing::
+
+    round: base at 9.615 ns
+    round: slow setup wns 0.643 tns 0.000 hold wns 0.550
+    round: fast setup wns 2.948 tns 0.000 hold wns 0.126
+    round: worst slew slack 0.1128, capacitance slack 0.0113
+    round: 0 cells added or resized
+    round: wiring removed from 0 nets
+
+The change report of ``make eco-b-changes`` against the sixth base's final DEF::
+
+    base: 637671 instances, 142544 counted (taps, fill, decap and antenna diodes left out)
+    added or resized 0 of 142544 (0.000 %), limit 3.0 % = 4276: pass
+    moved 0 of 142544 (0.000 %), limit 5.0 % = 7127: pass
+
+Its supply wires (75,329 on ``VGND``, 77,089 on ``VPWR``, none missing or new), both equivalence proofs, scan shift
+(8 chains, 2,656 shift cycles), power ratio (0.87% at 9.615 ns) and ``out_*`` check (+0.668 ns setup at
+``out_ready``, +1.070 ns hold) passed, and ``okara_eq_b`` gave SIGNOFF PASS with 30 checks passed, setup +0.651 ns
+at the slow corner and hold +0.126 ns (``runs/signoff_runs.rst``, record run of the sixth base). The sign-off's
+``eco_added_resized_pct`` and ``eco_moved_pct`` goals of that run still divided by the first base's count, 144,529;
+with nothing changed both were 0 either way, and ``signoff/okara_eq_b.toml`` now divides by the sixth base's 142,544.
+

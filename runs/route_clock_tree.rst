@@ -174,11 +174,57 @@ tree, read by the clock report of its record run, is in ``doc/specification.rst`
 3.465 to 4.159 ns at the slow corner (mean 3.949 ns, spread 0.694 ns), 403 hold buffers, with the builder's gates at
 other places again.
 
+Fifth and sixth bases: the gates held where global placement puts them
+-----------------------------------------------------------------------
+
+The fifth base (commit 3600f2a) changes only the traceback's RTL, and its placement differs everywhere from the fourth
+base's. Global placement again put the four gates together near the middle of the die, within 250 um of each other at
+the west end of the box of the core clock's root net (the gates and the 118 registers that the clock reaches ungated,
+box x 2,174 to 2,435 um, y 1,136 to 1,318 um): backward x 2,183 um, y 1,140 um, forward x 2,185 um, y 1,175 um,
+ingress x 2,170 um, y 1,140 um, merge x 2,415 um, y 1,189 um. Each gate's output net reaches 236 to 9,651 clock pins and
+weighs little in placement, while its clock and enable nets are short, so the gates stand where those two pull them.
+The tree builder then moved them, as it does on every placement, to the root of the branch that it built below each:
+the backward gate to x 1,860 um, y 574 um, among the backward survivor SRAMs, 600 um south.
+
+The sixth base (commit a21e5f1) holds the gates FIRM where global placement put them, which the builder keeps, and
+builds the rest of the tree as before. Both trees are on the fifth base's placement; the fifth base is read on its
+record build's final database and the sixth on the routed database of a trial of the same flow (``make THREADS=8
+route-check`` and ``make clock-report LAYOUT_DB=build/flow/eco/eco.odb``), whose routing the final database keeps:
+
+==============================================  ==================  ==================
+Slow corner, routed, 5% late derate             Fifth base          Sixth base
+                                                (builder moves      (gates held)
+                                                the gates)
+==============================================  ==================  ==================
+``core_clk`` register latency                   4.346-5.378 ns      3.682-4.446 ns
+mean register latency (fast corner spread)      4.856 ns (0.359)    4.174 ns (0.265)
+forward trellis registers                       4.571-4.971 ns      3.848-4.114 ns
+backward trellis registers                      4.597-5.058 ns      4.168-4.408 ns
+ingress port registers, before the mean         0.444 ns            0.249 ns
+``ring_clk`` registers                          1.557-1.579 ns      1.274-1.290 ns
+gate clock input, forward / backward engine     1.911 / 1.255 ns    0.856 / 0.898 ns
+worst slew in the tree                          0.626 ns            0.456 ns
+hold buffers, clock tree stage                  413                 244
+hold buffers by the clock report, fast corner   666                 449
+trellis setup paths within 1.0 ns of failing    608                 5
+route check, setup ss / hold ff                 +0.672 / +0.113 ns  +1.035 / +0.126 ns
+global route overflow, full / last update       4 / 4               2 / 2
+==============================================  ==================  ==================
+
+Held in place, the gates sit between the core clock's root and their branches, so the trunk to each gate stays short
+and the builder balances each branch below it from there. The latency of the core registers fell by 0.68 ns on average
+and their spread by 0.27 ns, and the trellis stages, whose setup margin the on-chip variation of the clock paths
+takes, gained most. The rule is now the flow's: the gates stay where global placement puts them, at the meeting of
+their clock and enable nets, and the builder keeps them there (``flow/clock_gates.tcl``). The same hold on the
+fourth base's placement was not tried. The sixth base's own tree, read by the clock report of its record run, is in
+``doc/specification.rst`` (Clock tree).
+
 Not done
 --------
 
-- The gates are not placed by a rule of the project's. The builder moves each gate to the root of the branch below it.
-  Placed by script at the centre of their clock pins' box (trial 7), they gave a longer tree and more spread.
+- The gates' positions come from global placement, anew with each placement; the flow holds them there but does not
+  compute them. Placed by script at the centre of their clock pins' box (trial 7), they gave a longer tree and more
+  spread.
 - No step balances the SRAM clock pins on their own. On the third base each read port's clock pin lands between
   0.16 ns before and 0.19 ns after the mean of the registers that capture its read data (0.33 before and 0.46 after
   on the second base).

@@ -13,7 +13,8 @@ third base (run 14, commit a418a59), which changes only the clock tree, left 21 
 That cluster is the compare-select network of the trellis (runs 16 to 20 below). Placed with room around its cells,
 the full route leaves no edge over capacity, and with three more updates at the end of the stage the last update
 before detailed routing leaves none either. ``make grt-overflow`` (``tools/grt_overflow.py``) checks both from the
-stage's log. The fourth base (run 21, commit df9a20f) is built so.
+stage's log. The fourth base (run 21, commit df9a20f) is built so. The fifth and sixth bases, whose traceback RTL
+changed, leave 4 and 2 single edges after both (runs 22 to 29 below), which ``signoff/pending`` lists.
 
 Congestion map
 --------------
@@ -22,10 +23,11 @@ Congestion map
 against the reserved capacity in each 6.9 um gcell (blue low, yellow at about the capacity, red above), the SRAMs in
 grey, the three placement regions outlined in white, and in magenta every gcell that the router reported over after
 the full route or after an incremental update. The guides overlap within a net, so the picture reads higher than
-the router's own usage and serves to locate congestion, not to count it. The committed picture is of the fourth
-base (run 21 below, commit df9a20f): its magenta gcells are the single edges over capacity after the design repair,
-the timing repair, the last recovery and the first of the three added updates, none of which is left before detailed
-routing, and the forward trellis region's cluster is gone. A report that the router writes after a route without
+the router's own usage and serves to locate congestion, not to count it. The committed picture is of the sixth base
+(run 29 below, record run at commit ec93dbf): its magenta gcells are the single edges over capacity after the full
+route, after each repair and after the added updates, the 2 left before detailed routing among them, in both trellis
+regions' stage 0 and 1 clusters and, after the design repair, north-west of the LLR store. The fourth base's
+picture (run 21), whose last update left none, is in the history at commit b6b1414. A report that the router writes after a route without
 overflow repeats an earlier route's markers, so the stage leaves such reports out (``build/flow/grt/overflow.txt``
 lists each route). The third base's picture (run 14) is in the history at commit d786e03, the second base's (run 10)
 at commit b8a724c and the first base's (run 0) at commit b3b66cc.
@@ -310,7 +312,15 @@ Run  Change from run 21                                              Threads  Fu
 Room for more of the trellis than the compare-select network made the route worse on that netlist, and each missed
 setup at placement in the backward channel table (``addend_q``), which the wider trellis pushed away.
 
-The fifth base is kept with its 4 edges: the RTL change closes a setup miss at placement and lifts the traceback above
-revision B's budget, and the edges are single tracks that detailed routing clears. ``signoff/pending`` lists them as
+The sixth base (run 29, commit a21e5f1) keeps the fifth base's placement and holds the unit clock gates where
+global placement put them while the tree is built (``runs/route_clock_tree.rst``, fifth and sixth bases). Its global
+route, at 8 threads, left 2 edges after the full route (x 2,491 um, y 635 and 642 um, vertical), 12 after the design
+repair, 4 after the timing repair, 3 after the last recovery, and 2, 2 and 2 after the added updates (x 2,429 um,
+y 628 um and x 2,567 um, y 642 um), all in the backward trellis region's stage 0 and 1 clusters; 1.1% of the die is
+above 100%.
+
+The fifth base was kept with its 4 edges, and the sixth with its 2: the RTL change closes a setup miss at placement
+and lifts the traceback's placed slack above revision B's budget, and the edges are single tracks that detailed
+routing clears. ``signoff/pending`` lists them as
 ``flow:global_route``, and ``make grt-overflow`` prints the miss and passes while the row stands (it fails on a stale
 row, and without the row on this log).

@@ -572,3 +572,86 @@ commands of ``make layout-image`` and ``make congestion-image``, run directly, s
 while the sign-off ran.
 
 Not run on the fourth base: a release run, and a rebuild on another machine.
+
+Record run of the fifth base
+----------------------------
+
+The fifth base changes the traceback's RTL (``placed_timing.rst``, fifth base) and nothing in the flow. ``make
+THREADS=8 signoff SIGNOFF_ARGS=--record`` ran at commit 822dc6c in a fresh clone from an empty build folder. It
+placed exactly as the fifth base's trial (``placed.def`` MD5 841384a6...), rebuilt revision A (``eco.def`` MD5
+81c6a268..., ``final.def`` MD5 2dfc6660...) and gave SIGNOFF PASS on ``okara_eq`` (29 passed; not applicable: frozen,
+rebuilt, levels, faults, record). Every project check of revision A passed; the global route overflow check printed
+its 4 edges and passed on the ``flow:global_route`` row. ECO round 1 found no endpoint under its margin at 9.615 ns
+(worst +0.412 ns by its own timer) and changed nothing. The sign-off run of ``okara_eq_b`` was killed by the kernel's
+out-of-memory guard after 25 of its 30 checks had passed (routing, lvs, rtl, drc and goals had not ended), while a
+clock tree trial and its clock report ran beside it; revision B's own checks then all passed (nothing of 144,034
+counted instances changed, supply wires unchanged, both equivalence proofs, scan shift, power ratio 1.13%, ``out_*``
+met). The run took 1 h 43 min with a peak resident size of 26.5 GB and ended with status 2. Its sign-off of revision
+B was not run again, because the sixth base, below, replaced the fifth, and its ``runs/signoff.csv`` was not committed.
+
+Revision A of the fifth base, by that run: setup at ss, tt and ff +0.673, +2.341 and +3.043 ns (worst path from the
+forward difference SRAM's read pin ``dout0[11]`` to its read register), hold +0.113 ns at ff in both modes, 302.1 mW,
+static IR drop 0.080% (1.44 mV), port skew 0.454 ns, clock pin slew 92.0 ps at tt, power ratio 1.14% (2.126 mW idle,
+186.063 mW sustained), ``out_*`` at 9.615 ns +0.640 ns setup and +1.040 ns hold. Its clock tree, with the gates where
+the builder moved them, spread the register latency over 1.032 ns at ss (``route_clock_tree.rst``, fifth and sixth
+bases).
+
+Record run of the sixth base
+----------------------------
+
+The sixth base is the fifth base with the unit clock gates held where global placement puts them while the tree is
+built (``route_clock_tree.rst``, fifth and sixth bases). ``make THREADS=8 signoff SIGNOFF_ARGS=--record`` ran at
+commit ec93dbf in a fresh clone from an empty build folder, with no other large job on the machine. It placed as the fifth
+base (``placed.def`` MD5 841384a6...), rebuilt revision A (``eco.def`` MD5 7154b929..., the trial's;
+``final.def`` MD5 7cd000e2...), ran revision A's own checks, ran ECO round 1, built revision B's views, signed off
+``okara_eq_b`` and ran revision B's own checks. It took 2 h 0 min (``/usr/bin/time``), with a peak resident size of
+27.2 GB, and ended with status 0.
+
+Verdicts::
+
+    PASS  drc          3 of 3 items passed, 2778 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS okara_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  frozen       6 of 6 items passed, 662 s
+    PASS  drc          3 of 3 items passed, 2702 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS okara_eq_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup and hold slack in ns, worst over all paths:
+
+==============================  =====================  =====================
+Item                            Revision A, 10 ns      Revision B, 9.615 ns
+==============================  =====================  =====================
+setup, func, ss / tt / ff       +1.036 / +2.495 /      +0.651 / +2.303 /
+                                +3.141                 +2.948
+hold, func, ff                  +0.126                 +0.126
+hold, shift, ff                 +0.126                 +0.126
+power on the workload, tt       299.85 mW              309.1 mW
+static IR drop                  0.080% (1.436 mV)      0.081% (1.46 mV)
+port skew                       0.297 ns               0.297 ns
+clock pin slew, tt              99.6 ps                99.6 ps
+==============================  =====================  =====================
+
+The worst setup path at the slow corner is the ``out_ready`` port path into the egress registers in both revisions;
+at the typical and fast corners it is a forward difference SRAM's read into its read register. Project checks of
+revision A: global route overflow listed (2 edges after the full route and after the last update, the row
+``flow:global_route``), route check pass (slow max +1.035 ns, fast min +0.126 ns, worst slew 0.659 ns with the test
+controls free), scan shift pass (8 chains, 2,656 shift cycles), four-state check pass (4,722 core and 944 ring
+samples), both equivalence proofs pass, power ratio 0.88% (1.613 mW against 183.754 mW), ``out_*`` at 9.615 ns met
+(+0.668 ns setup, +1.070 ns hold). Project checks of revision B: change count pass (nothing added, resized, moved or
+removed of 142,544 counted instances), supply wires unchanged (75,329 on ``VGND``, 77,089 on ``VPWR``), both
+equivalence proofs pass, scan shift pass, power ratio 0.87% (1.661 mW against 191.101 mW), ``out_*`` met. The
+hand-off views' clock-to-output spans 2.650 to 6.444 ns in the slow view and 0.959 to 2.221 ns in the fast one, each
+corner written in a session of its own (``build/handoff/a/views_check.txt``), and revision B's views give the same
+figures. The flow's route check and the sign-off agree within 2.5 ps of setup at ss and 0.3 ps of hold at ff on the
+worst 100 endpoints of each side (``timing_correlation.rst``, sixth base). Against the fourth base, setup at ss rose
+from +0.809 to +1.036 ns (revision B from +0.424 to +0.651 ns), the worst hold from +0.112 to +0.126 ns, and the port
+skew fell from 0.481 to 0.297 ns.
+
+The layout and congestion pictures (``doc/layout.png``, ``doc/congestion.png``) were drawn from this build by the
+commands of ``make layout-image`` and ``make congestion-image``, run directly, so that make did not touch the build
+while the sign-off ran.
+
+Not run on the sixth base: a release run (``signoff/pending`` holds ``flow:global_route``), and a rebuild on another
+machine.
+

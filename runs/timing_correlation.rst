@@ -262,6 +262,24 @@ the functional constraints take their setup checks out. Revision B's round read 
 +0.112 ns of hold at ff at 9.615 ns, against sign-off's +0.424 and +0.112 ns (``runs/revb_base_timing.rst``, fourth
 base).
 
+Sixth base
+----------
+
+On the sixth base (record run at commit ec93dbf) the same comparison, by ``scripts/compare_timing.py`` on the
+record build's route check endpoints and its sign-off run of ``okara_eq``::
+
+     sign-off      flow    diff  endpoint (max, worst 100 of each side)
+        1.036     1.035   -1.3p  u_merge.u_egress.out_data_q[19]$_DFFE_PP0P_/D
+    compared 100 endpoints, largest difference 2.5 ps, 0 over 20 ps
+
+     sign-off      flow    diff  endpoint (min, worst 100 of each side)
+        0.126     0.126   -0.1p  u_engine_fwd.u_channel_table.channel[70]$_DFFE_PP_/SCD
+    compared 100 endpoints, largest difference 0.3 ps, 0 over 20 ps
+
+Setup at ss and hold at ff agree within 2.5 ps and 0.3 ps. On the fifth base the route check's endpoints of a build with the same
+``eco.def`` as its record build, against that build's sign-off run, gave 2.3 ps and 0.3 ps (worst setup endpoint
+``u_engine_fwd.u_survivor_store.u_diff1.rdata0[11]``, +0.673 ns by sign-off).
+
 Not checked
 -----------
 
