@@ -5,11 +5,16 @@ global_connect
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
 # standard cells
-# met4 also carries signals, so its straps stand 60 tracks apart and take about 5% of it;
-# the met5 straps are the block's supply pins, where the chip grid lands
+# met4 also carries signals. Where a met4 strap crosses a gcell column, the strap and its via stacks down to the
+# met1 rails leave global routing 14 of about 20 vertical tracks there, and with a strap every 27.6 um every vertical
+# gcell edge that global routing left over capacity on the fifth and sixth bases lay in such a column, under the
+# trellis's densest cells. The straps therefore stand 120 tracks apart, a VPWR and VGND pair every 110.4 um, and
+# take about 2.5% of met4 (runs/route_global_congestion.rst, run 30). The static drop budget of 3% a rail leaves room
+# for this: the sixth base dropped 0.08% with twice as many straps.
+# The met5 straps are the block's supply pins, where the chip grid lands.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 55.2 -offset 27.6
+add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 110.4 -offset 55.2
 add_pdn_stripe -grid core_grid -layer met5 -width 3.2 -pitch 54.4 -offset 27.2
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
