@@ -119,6 +119,104 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts "clock tree cells resized in pass $pass: $resized"
 }
 
+# port registers at the clock's mean arrival
+# Port budgets count from the mean clock arrival of all the core clock's registers, and sign-off holds each port
+# register within 0.5 ns of that mean. The ingress and merge gates' branches (236 and 876 clock pins) come out shorter
+# than the engines' (9,650 each), and routing lengthens the engines' branches further. On the seventh base's first
+# build, which had no such step, the ingress port registers' mean arrival stood 0.29 ns before the clock's mean here
+# and their earliest 0.50 ns before it after routing, so that sign-off failed the port skew by 1 ps. So each unit gate
+# whose port registers' mean arrival lies more than PORT_CLOCK_GAP before the clock's mean at the slow corner gets a
+# clock buffer ahead of its clock pin, one a round for up to PORT_CLOCK_BUFFERS rounds, until the two lie within it.
+# There the ingress gate got two and the merge gate one, and after routing the earliest port registers stood 0.18 ns
+# (ingress) and 0.16 ns (merge) before the mean (runs/route_clock_tree.rst, seventh base).
+
+# Instance names without the escapes that the database and the timer write differently
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+# registers that an input port of the clock reaches, or that reach an output port
+proc port_register_names {} {
+  set names {}
+  foreach pin [get_fanout -from [get_ports {in_valid in_first in_data[*] out_ready}] -endpoints_only -flat] {
+    dict set names [plain_name [get_full_name [get_cells -of_objects $pin]]] 1
+  }
+  foreach pin [get_fanin -to [get_ports {in_ready out_valid out_first out_last out_data[*]}] -startpoints_only -flat] {
+    dict set names [plain_name [get_full_name [get_cells -of_objects $pin]]] 1
+  }
+  return $names
+}
+
+# late clock arrival at each core clock register at the slow corner, clock gates and SRAMs left out as sign-off does
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set name [plain_name [get_full_name $cell]]
+    if {[string match u_clock_reset.u_gate_* $name]} continue
+    if {[string match sky130_sram_* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+    dict set arrivals $name [get_property $pin arrival_max_rise]
+  }
+  if {![dict size $arrivals]} {
+    error "port clocks: no core clock register has an arrival"
+  }
+  return $arrivals
+}
+
+# instances that a tree net reaches through the tree's buffers and inverters
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks [plain_name [$inst getName]]
+    }
+  }
+  return $sinks
+}
+
+set port_names [port_register_names]
+set dbu [$block getDbUnitsPerMicron]
+set gates [lsort [lmap inst [$block getInsts] {
+  if {[string match u_clock_reset.u_gate_*.u_cell [$inst getName]]} {set inst} else continue
+}]]
+set added 0
+for {set round 1} {$round <= $::env(PORT_CLOCK_BUFFERS)} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [register_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set late {}
+  foreach gate $gates {
+    set times [lmap name [tree_sinks [[$gate findITerm GCLK] getNet]] {
+      if {[dict exists $port_names $name] && [dict exists $arrivals $name]} {dict get $arrivals $name} else continue
+    }]
+    if {![llength $times]} continue
+    set gap [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "port clocks, round %d: %s, %d port registers %.3f ns before the mean of %.3f ns" $round \
+      [$gate getName] [llength $times] $gap $mean]
+    if {$gap > $::env(PORT_CLOCK_GAP)} {
+      lappend late $gate
+    }
+  }
+  if {![llength $late]} break
+  foreach gate $late {
+    set unit [lindex [split [$gate getName] .] 1]
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell $::env(PORT_CLOCK_BUFFER) -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_port_${unit} -net_name clknet_port_${unit}
+    incr added
+  }
+}
+puts "port clocks: $added clock buffers ahead of unit gates"
+
 puts "clock tree, before repair"
 report_clock_skew
 report_worst_slack -max

@@ -63,6 +63,11 @@ export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 export PRE_CTS_TCL = flow/clock_gates.tcl
 export POST_CTS_TCL = flow/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Unit gates whose port registers' mean clock arrival lies more than this many ns before the core clock's mean get
+# clock buffers of this kind ahead of their clock pins, up to this many (flow/clock_tree.tcl).
+export PORT_CLOCK_GAP = 0.1
+export PORT_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_2
+export PORT_CLOCK_BUFFERS = 4
 export CLOCK_TREE_SDC_FILE = $(SDC_FILE)
 # The floorplan's and placement's repairs read SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN and SLEW_MARGIN as well, so the
 # margins of the later stages have names of their own and the hooks hand them on. The setup margin is kept for the
