@@ -96,9 +96,11 @@ marked planned.
        setup margin in revision A's repair.
      - placed timing per stage at the slow corner, and revision B's ECO
        round 1, which met 9.615 ns at sign-off with 11 cells resized on the
-       first base and with none changed on the sixth (+0.651 ns;
-       ``runs/revb_round1.rst``); on the sixth base every stage holds 7.5 ns
-       at placement (``runs/placed_timing.rst``, fifth base)
+       first base and with none changed on the sixth and seventh (+0.672 ns
+       on the seventh; ``runs/revb_round1.rst``); on the seventh base every
+       stage but the backward traceback (18 ps short) holds revision B's
+       0.485 ns budget at placement (``runs/placed_timing.rst``, seventh
+       base)
    * - R8
      - A latency taken from a back-to-back run includes the wait for the
        previous burst, about 2,223 cycles against 1,400, while the limit
@@ -135,9 +137,10 @@ marked planned.
        base no gcell edge at the LLR store is over capacity. On the fourth
        base, whose compare-select networks are placed with room, no edge is
        over capacity after the full route or after the last update before
-       detailed routing (``make grt-overflow``, in CI). The sixth base leaves
-       2 single edges one track over in the backward trellis region, none at
-       a macro, listed in ``signoff/pending`` as ``flow:global_route``
+       detailed routing (``make grt-overflow``, in CI). The fifth and sixth
+       bases left single edges one track over in the trellis regions, each in
+       a met4 strap's gcell column; with half as many met4 straps the seventh
+       base leaves none (``runs/route_global_congestion.rst``, run 30)
    * - S1
      - At usual channel gains the metric difference between the survivor and
        its neighbour is in the hundreds, so the 4-bit difference saturates
@@ -177,9 +180,10 @@ marked planned.
        ``out_*`` timing at 9.615 ns after the clock tree is built.
      - sign-off clocks check (fifth run), ``out_*`` timing at 9.615 ns
        after the clock tree (``make out-budget-b``, +0.855 ns setup), and
-       revision B's whole sign-off run. The sixth base keeps the egress registers at 4.11 to
-       4.15 ns of latency at the slow corner, 0.04 ns before the mean, not on a short branch, and meets
-       ``out_*`` at 9.615 ns with +0.668 ns setup
+       revision B's whole sign-off run. The seventh base keeps the egress registers at 3.87 to
+       3.93 ns of latency at the slow corner, their mean 0.08 ns before the clock's, behind one clock
+       buffer ahead of the merge gate that the flow adds to bring them to the mean, and meets ``out_*``
+       at 9.615 ns with +0.789 ns setup
    * - S5
      - With ``out_ready`` registered the egress sees a stop one cycle late,
        so it either drops a beat that the receiver did not take or has to

@@ -135,14 +135,14 @@ much against the chip's own registers that exchange data with it.
 ================  ===============  ==================  ===============
 Arc (ns)          ss (``slow``)    tt (``typical``)    ff (``fast``)
 ================  ===============  ==================  ===============
-``core_clk`` min  3.195            1.757               1.178
-``core_clk`` max  3.923            2.134               1.431
-``ring_clk`` min  0.915            0.529               0.369
-``ring_clk`` max  0.953            0.555               0.392
+``core_clk`` min  3.179            1.767               1.188
+``core_clk`` max  4.070            2.169               1.433
+``ring_clk`` min  1.016            0.573               0.392
+``ring_clk`` max  1.054            0.597               0.412
 ================  ===============  ==================  ===============
 
-These are the figures of ``build/handoff/a/views_check.txt`` of the sixth
-base (record run at commit ec93dbf). The views of revision B
+These are the figures of ``build/handoff/a/views_check.txt`` of the seventh
+base (record run at commit 76c05f5). The views of revision B
 (``build/handoff/b/views_check.txt``) give the same figures, because ECO round 1
 changed no cell on the sixth base.
 
@@ -173,7 +173,7 @@ and stitched by location, with a lockup latch where a chain changes clock. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In ``shift``, ``scan_en``
 and ``test_mode`` are 1 and both clocks run from the tester at 20 MHz. The
 SRAMs are not in the chains. The scan shift simulation of the routed netlist in
-the record run of the sixth base (*Whole sign-off runs*) flushed all 8
+the record run of the seventh base (*Whole sign-off runs*) flushed all 8
 chains in 2,656 shift cycles. In functional operation ``scan_en`` and ``test_mode``
 must be held at 0. The chip's test controller can drive the 16 scan pins of
 both instances in parallel or chain them.

@@ -785,7 +785,13 @@ Power grid
 ----------
 
 Signals route on met1 to met4. The grid has met1 rails along the rows, met4
-vertical straps and met5 horizontal straps. The met5 straps cross every SRAM
+vertical straps and met5 horizontal straps. The met4 straps are 1.6 um wide,
+a ``VPWR`` and ``VGND`` pair every 110.4 um, each with a via stack down to
+every rail it crosses. A strap and its stacks leave a 6.9 um gcell column 14
+vertical tracks for signals where another keeps 19 or 20, and the trellis's
+densest cells overflowed global routing in those columns with a pair every
+55.2 um, so the straps stand no closer than the drop budget needs
+(``runs/route_global_congestion.rst``, run 30). The met5 straps cross every SRAM
 and connect down to its met4 supply pins. The block's supply pins are its met5
 straps, where the chip grid lands. Static IR drop is at most 3% of the supply
 on each rail, analysed with the activity of the sustained run and 6 mW for
@@ -799,8 +805,8 @@ Clock tree
 edge, at x = 2,106 um and x = 2,122 um. Each clock has a tree of its own, and
 no cell is shared between them. The figures in this section are late
 arrivals of the rising clock edge with the 5% late derate, from the project's
-clock report (``make clock-report``, ``flow/clock_report.tcl``) on the sixth
-base's final layout (record run at commit ec93dbf), extracted with the
+clock report (``make clock-report``, ``flow/clock_report.tcl``) on the seventh
+base's final layout (record run at commit 76c05f5), extracted with the
 sign-off's rules.
 *Clock structure of the frozen base* describes the first base. Figures on
 an SRAM clock pin or an SRAM path are estimates, because the macros have a
@@ -809,16 +815,18 @@ typical view only.
 Root and trunk
 --------------
 
-The root of ``core_clk`` is a ``buf_12`` at the pin. The trunk, 28 buffers and
+The root of ``core_clk`` is a ``buf_12`` at the pin. The trunk, 30 buffers and
 inverters that the tree builder made from the pin to the unit gates and the
-ungated sinks, takes the clock south to the middle of the die. The ungated sinks, about 120
+ungated sinks, takes the clock south to the middle of the die, and three
+``clkbuf_2`` ahead of the ingress and merge gates delay those branches (see
+Insertion delay). The ungated sinks, about 120
 pins, are the reset and handshake synchronizers of ``u_clock_reset`` and the
 core half of the ring node's synchronizers, and the trunk delays them to the
 latency of the gated registers.
 
 ``ring_clk`` has a tree of 29 cells from its pin, with no gate. It reaches
-the 228 ring-domain registers at 1.274 to 1.290 ns at the slow corner, about
-2.9 ns ahead of ``core_clk``. The tree builder places each clock's root where
+the 228 ring-domain registers at 1.240 to 1.261 ns at the slow corner, about
+2.7 ns ahead of ``core_clk``. The tree builder places each clock's root where
 it balances the tree best, which for ``ring_clk`` was among the ring
 registers, 650 um from the pin. The flow moves every clock port's root cell
 back beside its pin after the tree, so that the port drives a short wire.
@@ -847,17 +855,17 @@ burst store SRAMs on the west edge, with 0.6 to 1.1 ns more insertion delay
 ==========  ===============  ==================  ======  ==============  ==============
 Gate        Cell             Origin (um)         Sinks   CLK, GCLK ss    CLK, GCLK ff
 ==========  ===============  ==================  ======  ==============  ==============
-forward     ``sdlclkp_4``    2,185, 1,175        9,651   0.856, 1.169    0.330, 0.423
-backward    ``sdlclkp_4``    2,183, 1,140        9,650   0.898, 1.548    0.353, 0.566
-ingress     ``sdlclkp_4``    2,170, 1,140        236     1.642, 2.069    0.609, 0.750
-merge       ``sdlclkp_4``    2,415, 1,189        876     2.466, 3.049    0.906, 1.088
+forward     ``sdlclkp_4``    2,192, 1,170        9,651   0.747, 1.445    0.275, 0.513
+backward    ``sdlclkp_4``    2,188, 1,153        9,650   0.747, 1.067    0.275, 0.370
+ingress     ``sdlclkp_4``    2,156, 1,153        236     1.536, 1.900    0.566, 0.678
+merge       ``sdlclkp_4``    2,496, 1,194        876     2.494, 2.929    0.911, 1.050
 ==========  ===============  ==================  ======  ==============  ==============
 
 Sinks counts the register and SRAM clock pins below each gate. Because the
-gates sit near the root, their enables are captured 1.6 to 3.5 ns at the slow
+gates sit near the root, their enables are captured 1.4 to 3.6 ns at the slow
 corner before the registers that launch them. That is the price of gating high
 in the tree for the idle limit, and the gates' own setup checks still keep
-1.34 to 2.05 ns of slack.
+1.11 to 2.23 ns of slack.
 
 Branches
 --------
@@ -874,11 +882,10 @@ long branches are enlarged after the tree.
 SRAM clock pins hang below their unit's gate. Port 0 of the burst store runs on
 the ingress branch and port 1 on the reading engine's branch, the survivor
 SRAMs on their engine's branch and the LLR store on the merge branch. No step
-of the flow balances the SRAM clock pins on their own. On the sixth base each
-read port's clock pin lands between 0.23 ns before and 0.13 ns after the mean
-of the registers that capture its read data (0.21 ns before and 0.31 ns after
-on the fourth base, 0.16 ns before and 0.19 ns after
-on the third base).
+of the flow balances the SRAM clock pins on their own. On the seventh base each
+read port's clock pin lands between 0.32 ns before and 0.10 ns after the mean
+of the registers that capture its read data (0.23 ns before and 0.13 ns after
+on the sixth base, 0.21 ns before and 0.31 ns after on the fourth base).
 
 The ingress port registers hang on the ingress branch and the ring port
 registers on ``ring_clk``. The egress registers hang on the merge branch with
@@ -892,25 +899,37 @@ Insertion delay
 =============================  ======  =====================  =====================
 Sinks                          Pins    ss, min to max (ns)    ff, min to max (ns)
 =============================  ======  =====================  =====================
-``core_clk`` registers         20,504  3.682 to 4.446         1.359 to 1.625
-forward trellis registers      6,894   3.848 to 4.114         1.442 to 1.521
-backward trellis registers     6,894   4.168 to 4.408         1.532 to 1.625
-SRAM clock pins                26      3.715 to 4.363         1.393 to 1.605
-ingress port registers         58      3.905 to 3.978         1.447 to 1.468
-egress port registers          104     4.108 to 4.150         1.470 to 1.497
-``ring_clk`` registers         228     1.274 to 1.290         0.502 to 0.514
-ring port registers            18      1.285 to 1.290         0.511 to 0.513
+``core_clk`` registers         20,504  3.497 to 4.432         1.300 to 1.556
+forward trellis registers      6,894   4.037 to 4.432         1.445 to 1.556
+backward trellis registers     6,894   3.519 to 4.066         1.300 to 1.503
+SRAM clock pins                26      3.595 to 4.385         1.322 to 1.528
+ingress port registers         58      3.842 to 3.947         1.437 to 1.458
+egress port registers          104     3.868 to 3.926         1.415 to 1.438
+``ring_clk`` registers         228     1.240 to 1.261         0.475 to 0.483
+ring port registers            18      1.255 to 1.261         0.477 to 0.481
 =============================  ======  =====================  =====================
 
-The mean ``core_clk`` register latency is 4.174 ns at the slow corner and
-1.534 ns at the fast corner. The spread between registers is 0.763 ns and
-0.265 ns. Inside each trellis it is 0.24 to 0.27 ns at the slow corner, and
-the two engine branches' trellis registers are 0.29 ns apart on average. On
-the fifth base, with the gates moved by the builder, the spread was 1.032 ns,
-on the fourth 0.694 ns, on the third 0.850 ns, and on the second base, built
-with the regions in place, 1.300 ns. The worst slew in the tree is 0.456 ns at
-the slow corner, at the backward gate's output, and 0.172 ns at a register
-clock pin.
+The mean ``core_clk`` register latency is 3.998 ns at the slow corner and
+1.453 ns at the fast corner. The spread between registers is 0.935 ns and
+0.257 ns. Inside each trellis it is 0.40 ns (forward) and 0.55 ns (backward)
+at the slow corner, and the two engine branches' trellis registers are
+0.30 ns apart on average, the forward one later. On the sixth base the spread
+was 0.763 ns with the backward branch 0.29 ns later, on the fifth, with the
+gates moved by the builder, 1.032 ns, on the fourth 0.694 ns, on the third
+0.850 ns, and on the second base, built with the regions in place, 1.300 ns.
+The worst slew in the tree is 0.546 ns at the slow corner, on the forward
+gate's output net, and 0.161 ns at a register clock pin.
+
+The ingress and merge gates' branches are short against the engines', and
+routing lengthens the engines' branches more than the tree stage's estimate
+shows. After the tree is built, the flow puts a ``clkbuf_2`` ahead of a unit
+gate's clock pin, one a round for up to four rounds, while the mean late
+arrival of that gate's port registers lies more than 0.1 ns before the mean of
+all the core clock's registers at the slow corner (``flow/clock_tree.tcl``,
+port registers at the clock's mean arrival). On the seventh base the ingress
+gate has two and the merge gate one, and the ingress port registers' mean
+stands 0.11 ns before the clock's mean at the slow corner, against 0.44 ns
+without them (*Clock tree: gate placement and slew aim*, seventh base).
 
 Skew budget
 -----------
@@ -923,19 +942,22 @@ delay on the parts of the two clock paths that are not shared, and the common
 part is given back as reconvergence pessimism.
 
 The trellis stage budget (see Trellis hardware) allows 0.1 ns of clock OCV
-and no latency difference. On the sixth base's worst register-to-register
-setup path by the clock report (``u_engine_bwd.u_trellis.s1_survivor_q[145]``
-to ``s2_magnitude_q[86]``, +0.924 ns) the capture clock arrives 0.079 ns
-before the launch clock, and the derates take their share of the clock paths
-that the two do not share. Both come out of the 0.4 ns setup margin that revision A's
+and no latency difference. On the seventh base's worst register-to-register
+setup path by the clock report (``u_engine_fwd.u_trellis.gmsk_q`` to
+``sv_diff[14]``, +0.858 ns) the capture clock arrives 0.140 ns before the
+launch clock, and the derates take their share of the clock paths that the
+two do not share. Both come out of the 0.4 ns setup margin that revision A's
 timing repair keeps.
 
 Port budgets count from the mean clock arrival at the port registers (see
 Clocks), so the latency of the port branches uses none of the 3.8, 4.8 and
 22 ns budgets. Only a port register's distance from that mean does, and the
 sign-off's clocks check bounds it at 0.5 ns in a design with SRAMs. On the
-sixth base the egress registers stand 0.04 ns before the mean and the
-ingress registers 0.25 ns before it (0.45 ns on the fourth base).
+seventh base the egress registers' mean stands 0.08 ns before the clock's
+mean and the ingress registers' 0.11 ns before it (0.25 ns on the sixth
+base). The sign-off's worst port register is the backward channel table's
+``scale_index[1]``, on the backward engine's branch, 0.458 ns before the mean
+at the slow corner.
 
 Hold is checked with 0.05 ns of uncertainty, and a path whose capture clock
 arrives after its launch clock gives up that difference in full. The timing
@@ -947,12 +969,13 @@ Skew on purpose
 No skew is used on purpose. The flow sets no clock latency on a pin and has no
 useful-skew step, and the builder's skew aim of 0.3 ns bounds what it may
 spend on data paths. The builder reports that it found nothing to gain by skew
-on purpose. On the sixth base 5 trellis paths lie within 1.0 ns of failing
-at the slow corner, and the latency difference works against all 5, by up to
-0.08 ns; on the fourth base 541 lay within 1.0 ns and it helped 146 of them.
-At the fast corner the spread is, by the clock report's estimate, what forces
-153 of the 449 hold buffers (107 of 403 on the fourth base, 246 of 476 on the
-third, 527 of 936 on the second). *Clock
+on purpose. On the seventh base 113 trellis paths lie within 1.0 ns of
+failing at the slow corner, and the latency difference helps 18 of them; on
+the sixth base it worked against all 5 that lay there, and on the fourth base
+it helped 146 of 541. At the fast corner the spread is, by the clock report's
+estimate, what forces 364 of the 781 hold buffers (153 of 449 on the sixth
+base, 107 of 403 on the fourth, 246 of 476 on the third, 527 of 936 on the
+second). *Clock
 structure of the frozen base* has the analysis by unit and stage for the first
 base.
 
@@ -1004,8 +1027,8 @@ fill cells, decap cells and antenna diodes, because those carry no logic and
 the fill is placed again in every round. Clock tree cells, clock gates and the
 13 SRAMs are counted, since each is an instance of the netlist. An instance is
 added if its name is new, resized if its cell changed, and moved if its place
-or orientation changed. The sixth base holds 142,544 counted instances, so a
-round may add or resize at most 4,276 and move at most 7,127 (both rounded
-down); the fourth base held 143,258, the third 142,812, the second 147,014 and
-the first 144,529. The same count stands in the revision B
+or orientation changed. The seventh base holds 144,857 counted instances, so a
+round may add or resize at most 4,345 and move at most 7,242 (both rounded
+down); the sixth base held 142,544, the fourth 143,258, the third 142,812, the
+second 147,014 and the first 144,529. The same count stands in the revision B
 sign-off goals on the frozen figures.

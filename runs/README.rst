@@ -433,6 +433,33 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,784
      - ``signoff_runs.rst``, ``route_clock_tree.rst``
+   * - trials on the sixth base's tree: met4 straps narrower or half as many (run 30)
+     - full global route
+     - not read
+     - not read
+     - not run
+     - 7, 4 and 0 edges (no timing weights)
+     - not run
+     - 113,784
+     - ``route_global_congestion.rst``
+   * - seventh base, first build, commit 9c6af29: the sixth base's netlist with half as many met4 straps
+     - whole sign-off, revision A (FAIL: port skew 0.501 ns); revision B not run
+     - +0.467 at placement, +1.028 (A)
+     - 0
+     - +0.128 (shift, ff)
+     - 0 edges (0 after repair)
+     - 0
+     - 113,784
+     - ``signoff_runs.rst``, ``route_global_congestion.rst``
+   * - seventh base, commit 76c05f5: the first build with the port registers brought to the clock's mean arrival
+     - whole sign-off, both levels
+     - +0.467 at placement, +1.057 (A), +0.672 at 9.615 ns
+     - 0
+     - +0.127 (shift, ff)
+     - 0 edges (0 after repair)
+     - 0
+     - 113,784
+     - ``signoff_runs.rst``, ``route_clock_tree.rst``
 
 Routed base: partial sign-off
 -----------------------------

@@ -331,11 +331,46 @@ passed with the same six survivors as before (``runs/mutant_survivors.rst``). ``
 The sixth base keeps this placement (the record run of commit ec93dbf placed the same ``placed.def``, MD5
 841384a6...) and changes only how the clock tree is built after it.
 
+Seventh base
+------------
+
+The seventh base keeps the sixth base's netlist and changes only the power grid: half as many met4 straps, for the
+global route overflow (``runs/route_global_congestion.rst``, run 30). Global placement's routability mode reads the
+grid, so every cell moved. ``make THREADS=8 placed-slack`` in a trial build folder at commit 9c6af29's flow, seeded
+with the sixth base's synthesized netlist:
+
+=============  ===================  ===========================  =============================================
+Stage          Sixth base slack     Seventh base slack           Worst path, seventh base
+                                    (arrival)
+=============  ===================  ===========================  =============================================
+trellis S0     +1.360               +1.301 (7.920)               ``u_engine_bwd.u_trellis.group_term_i[0]`` to
+                                                                 ``s1_offset_i[41]``
+trellis S1     +0.981               +0.994 (8.223)               ``u_engine_bwd.u_trellis.s1_survivor_q[66]`` to
+                                                                 ``s2_magnitude_q[8]``
+trellis S2     +0.985               +1.053 (8.169)               ``u_engine_fwd.u_trellis.s2_metric[96]`` to
+                                                                 ``s3_candidate[239]``
+trellis S3     +0.746               +0.639 (8.588)               ``u_engine_bwd.u_trellis.gmsk_q`` to
+                                                                 ``sv_diff[22]``
+prefilter      +1.045               +1.094 (8.118)               ``u_engine_fwd.u_prefilter.sample[14]`` to
+                                                                 ``iq_low[18]``
+traceback      +0.639               +0.467 (8.741)               ``u_engine_bwd.u_traceback.tag_slot[13]`` to
+                                                                 ``queue[90]``
+merge          +1.349               +1.389 (7.630)               ``out_ready`` to
+                                                                 ``u_merge.u_egress.out_data_q[5]``
+ingress        +2.358               +2.217 (6.803)               ``in_valid`` to
+                                                                 ``u_ingress.cfg_rel_cap_q[1]``
+=============  ===================  ===========================  =============================================
+
+Placement meets setup at the slow corner (``placed slack: met``). The backward traceback's path from ``tag_slot`` to
+the queue is 18 ps under revision B's budget of 0.485 ns at placement; the repairs after the tree and after global
+routing take it up, and the routed figures are in ``runs/signoff_runs.rst`` (record run of the seventh base).
+
 Still open
 ----------
 
 - Placement moves a stage by up to 0.5 ns between runs that differ little. On the fifth base the least margin over
-  the revision B budget is S3's, 0.261 ns.
+  the revision B budget is S3's, 0.261 ns; on the seventh base the traceback is 18 ps under that budget at
+  placement.
 - Synthesis still misses its 8.5 ns aim by 0.74 ns by its own estimate, on the path from ``gmsk_q`` to ``sv_diff``.
 - The clock tree stage legalizes cells again. Unless it runs ``flow/region_members.tcl`` first, it moves cells out of
   the regions as described above.

@@ -222,3 +222,29 @@ at the slow corner and hold +0.126 ns (``runs/signoff_runs.rst``, record run of 
 ``eco_added_resized_pct`` and ``eco_moved_pct`` goals of that run still divided by the first base's count, 144,529;
 with nothing changed both were 0 either way, and ``signoff/okara_eq_b.toml`` now divides by the sixth base's 142,544.
 
+Round 1 on the seventh base
+---------------------------
+
+``make signoff`` at commit 76c05f5 ran the same script on the seventh base. The base had no endpoint under the
+round's 0.15 ns margin at 9.615 ns, and the round changed nothing::
+
+    round: base at 9.615 ns
+    round: slow setup wns 0.670 tns 0.000 hold wns 0.430
+    round: fast setup wns 3.157 tns 0.000 hold wns 0.130
+    round: worst slew slack 0.1019, capacitance slack 0.0081
+    round: 0 cells added or resized
+    round: wiring removed from 0 nets
+
+The change report of ``make eco-b-changes`` against the seventh base's final DEF::
+
+    base: 642940 instances, 144857 counted (taps, fill, decap and antenna diodes left out)
+    added or resized 0 of 144857 (0.000 %), limit 3.0 % = 4345: pass
+    moved 0 of 144857 (0.000 %), limit 5.0 % = 7242: pass
+
+Its supply wires (42,095 on ``VGND``, 39,954 on ``VPWR``, none missing or new), both equivalence proofs, scan shift
+(8 chains, 2,656 shift cycles), power ratio (0.87% at 9.615 ns) and ``out_*`` check (+0.789 ns setup at
+``out_ready``, +0.976 ns hold) passed, and ``okara_eq_b`` gave SIGNOFF PASS with 30 checks passed, setup +0.672 ns
+at the slow corner and hold +0.127 ns (``runs/signoff_runs.rst``, record run of the seventh base). The sign-off's
+``eco_added_resized_pct`` and ``eco_moved_pct`` goals of that run divided by the sixth base's count, 142,544; with
+nothing changed both were 0 either way, and ``signoff/okara_eq_b.toml`` now divides by the seventh base's 144,857.
+The seventh base has 2,313 more counted instances than the sixth; where they come from was not broken down.

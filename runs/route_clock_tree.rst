@@ -219,6 +219,54 @@ their clock and enable nets, and the builder keeps them there (``flow/clock_gate
 fourth base's placement was not tried. The sixth base's own tree, read by the clock report of its record run, is in
 ``doc/specification.rst`` (Clock tree).
 
+Seventh base: port registers at the clock's mean arrival
+--------------------------------------------------------
+
+The seventh base keeps the sixth base's netlist and tree flow with half as many met4 straps
+(``route_global_congestion.rst``, run 30). Global placement reads the grid, so every cell moved, and the tree came
+out otherwise. Its first build (commit 9c6af29) failed the sign-off's port skew at the slow corner by 1 ps
+(0.50094 ns against 0.5 ns, at ``u_ingress.in_data_q[7]``; ``signoff_runs.rst``, first record run of the seventh
+base). The sign-off measures each port register's clock arrival against the mean over all the clock's registers.
+The ingress gate's branch (236 clock pins) and the merge gate's (876) are short against the engines' (9,650 each),
+and routing lengthens the engines' branches more than the tree stage's estimate shows: the ingress port registers'
+mean stood 0.29 ns before the clock's mean by the tree stage's own estimate and 0.44 ns before it after routing.
+
+``flow/clock_tree.tcl`` now has a step of its own after the tree's driver sizing (commit 76c05f5): it finds the port
+registers (those that an input of ``core_clk``'s ports reaches and those that reach an output), sorts them by the
+unit gate whose branch reaches them, and while a gate's port registers' mean late arrival at the slow corner lies
+more than ``PORT_CLOCK_GAP`` (0.1 ns) before the mean of all the clock's registers, puts a ``clkbuf_2`` ahead of that
+gate's clock pin, one a round for up to ``PORT_CLOCK_BUFFERS`` (4) rounds. On the seventh base the ingress gate got
+two and the merge gate one. Both builds are read by the clock report of their record runs (final database, sign-off
+extraction rules, late arrivals with the 5% derate):
+
+==============================================  ==================  ==================  ==================
+Slow corner, routed, 5% late derate             Sixth base          Seventh base,       Seventh base
+                                                                    first build         (port step)
+==============================================  ==================  ==================  ==================
+``core_clk`` register latency                   3.682-4.446 ns      3.479-4.416 ns      3.497-4.432 ns
+mean register latency (fast corner spread)      4.174 ns (0.265)    3.991 ns (0.253)    3.998 ns (0.257)
+forward trellis registers                       3.848-4.114 ns      4.033-4.416 ns      4.037-4.432 ns
+backward trellis registers                      4.168-4.408 ns      3.535-4.062 ns      3.519-4.066 ns
+ingress / egress port registers' mean, before   0.249 / 0.044 ns    0.444 / 0.261 ns    0.107 / 0.083 ns
+the clock's mean
+sign-off port skew, ss                          0.297 ns            0.501 ns (fail)     0.458 ns
+gate clock input, ingress / merge               1.642 / 2.466 ns    1.189 / 2.285 ns    1.536 / 2.494 ns
+worst slew in the tree                          0.456 ns            0.547 ns            0.546 ns
+hold buffers by the clock report, fast corner   449                 727                 781
+trellis setup paths within 1.0 ns of failing    5                   66                  113
+route check, setup ss / hold ff                 +1.035 / +0.126 ns  +1.027 / +0.139 ns  +1.057 / +0.130 ns
+global route overflow, full / last update       2 / 2               0 / 0               0 / 0
+==============================================  ==================  ==================  ==================
+
+The step took the ingress port registers from 0.44 to 0.11 ns before the mean and the egress registers from 0.26 to
+0.08 ns. The sign-off's worst port register is now ``u_engine_bwd.u_channel_table.scale_index[1]`` (0.458 ns before
+the mean at ss, 0.229 ns at tt, 0.144 ns at ff), a port register on the backward engine's branch, which stands 0.12
+to 0.23 ns before the mean as a whole; the step moves whole unit branches and does not reach single port registers on
+an engine branch, so 42 ps of the 0.5 ns bar are left. On this placement the forward engine's branch is about 0.3 ns
+later than the backward one's (on the sixth base the backward one was 0.3 ns later): the forward gate's output
+reaches its first buffer with 0.546 ns of slew. The spread of the registers' latency is 0.935 ns, against 0.763 ns on
+the sixth base, and the tree stage's hold repair inserted 514 buffers, against 244.
+
 Not done
 --------
 
@@ -233,5 +281,10 @@ Not done
 - The register latency still spreads over 0.85 ns at the slow corner across the whole clock, most of it between the
   two engine branches (forward trellis 3.45 to 3.81 ns, backward 3.74 to 4.11 ns), which the builder does not balance
   against each other more closely.
+- The port clock step moves whole unit branches. Port registers on an engine branch, such as the backward channel
+  table's ``scale_index`` registers, keep the branch's latency: 0.458 ns before the mean at ss on the seventh base,
+  42 ps inside the sign-off's bar.
+- On the seventh base's placement the two engine branches stand about 0.3 ns apart at ss, and the tree needs more
+  hold buffers than the sixth base's (781 against 449 by the clock report at ff).
 - ``ring_clk`` has its own tree of 26 cells. Its registers stand where placement put them, and the flow does not hold
   them to the north edge.

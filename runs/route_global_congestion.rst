@@ -14,7 +14,9 @@ That cluster is the compare-select network of the trellis (runs 16 to 20 below).
 the full route leaves no edge over capacity, and with three more updates at the end of the stage the last update
 before detailed routing leaves none either. ``make grt-overflow`` (``tools/grt_overflow.py``) checks both from the
 stage's log. The fourth base (run 21, commit df9a20f) is built so. The fifth and sixth bases, whose traceback RTL
-changed, leave 4 and 2 single edges after both (runs 22 to 29 below), which ``signoff/pending`` lists.
+changed, left 4 and 2 single edges after both (runs 22 to 29 below). Every edge over capacity in those runs lay in or
+beside a gcell column that a met4 supply strap crosses, and with half as many straps the seventh base leaves none
+(run 30 below).
 
 Congestion map
 --------------
@@ -23,10 +25,10 @@ Congestion map
 against the reserved capacity in each 6.9 um gcell (blue low, yellow at about the capacity, red above), the SRAMs in
 grey, the three placement regions outlined in white, and in magenta every gcell that the router reported over after
 the full route or after an incremental update. The guides overlap within a net, so the picture reads higher than
-the router's own usage and serves to locate congestion, not to count it. The committed picture is of the sixth base
-(run 29 below, record run at commit ec93dbf): its magenta gcells are the single edges over capacity after the full
-route, after each repair and after the added updates, the 2 left before detailed routing among them, in both trellis
-regions' stage 0 and 1 clusters and, after the design repair, north-west of the LLR store. The fourth base's
+the router's own usage and serves to locate congestion, not to count it. The committed picture is of the seventh
+base (run 30 below, record run at commit 76c05f5): its one magenta gcell is the single edge over capacity after the
+timing repair, in the forward trellis region, which the next update cleared. The sixth base's picture (run 29), with
+its 2 edges left before detailed routing, is in the history at commit 84f73be, and the fourth base's
 picture (run 21), whose last update left none, is in the history at commit b6b1414. A report that the router writes after a route without
 overflow repeats an earlier route's markers, so the stage leaves such reports out (``build/flow/grt/overflow.txt``
 lists each route). The third base's picture (run 14) is in the history at commit d786e03, the second base's (run 10)
@@ -324,3 +326,53 @@ and lifts the traceback's placed slack above revision B's budget, and the edges 
 routing clears. ``signoff/pending`` lists them as
 ``flow:global_route``, and ``make grt-overflow`` prints the miss and passes while the row stands (it fails on a stale
 row, and without the row on this log).
+
+Run 30: the met4 strap columns
+------------------------------
+
+The congestion reports of the fifth and sixth bases and those of the fourth base still on the machine (full route
+and every update of the stage) name 19 vertical edges over capacity, counted once a base. The reported capacity of 17
+of them is 14 tracks, and each of those 17 lies in a gcell column that a met4 strap crosses (columns starting at
+x 2,159.7, 2,352.9, 2,380.5, 2,408.1, 2,490.9, 2,518.5, 2,546.1, 2,628.9 and 2,656.5 um, each 4.14 um west of a
+strap's centre line); the other 2, with 19 and 20 tracks, lie elsewhere. The 17
+horizontal edges over capacity each lie in a strap's column or in the column beside it. The grid had a VPWR and a
+VGND strap in each 55.2 um, that is one in every fourth 6.9 um gcell column, each 1.6 um wide, with a via stack down
+to every met1 rail. The strap takes met4 tracks, and the stack's met2 and met3 pads take met2 and met3 tracks at every
+row, so a strap column keeps 14 vertical tracks for global routing where the others keep 19 or 20. The trellis's
+densest clusters overflow where they meet such a column.
+
+Three global routes of the sixth base's tree database (``build/flow/cts/cts.odb`` of the record run at commit ec93dbf)
+were made in a trial script, with the grid built again by the same commands at other settings and the stage's layer
+adjustments, full route only, 4 threads and no timing weights (so the counts compare with each other, not with the
+stage's):
+
+==================================================  ===========  ==============  ==============  ==============
+Grid                                                Edges over   met2 capacity   met3 capacity   met4 capacity
+==================================================  ===========  ==============  ==============  ==============
+straps 1.6 um wide, a pair every 55.2 um (sixth     7            1,153,726       831,357         730,763
+base)
+straps 1.2 um wide, a pair every 55.2 um            4            1,153,726       831,357         730,763
+straps 1.6 um wide, a pair every 110.4 um           0            1,196,990       884,594         753,224
+==================================================  ===========  ==============  ==============  ==============
+
+Narrower straps left the capacity as it was, since the stack still covers the same tracks; half as many straps gave
+3.7% more met2 capacity, 6.4% more met3 and 3.1% more met4, and no edge over. The static drop budget is 3% a rail,
+and the sixth base dropped 0.080% with the denser grid, so ``flow/pdn.tcl`` now sets a pair every 110.4 um
+(commit 9c6af29). Global placement's routability mode reads the grid, so the placement changed; it is the seventh
+base.
+
+The seventh base, built at 8 threads from the sixth base's synthesized netlist in a trial build folder, met setup at
+placement (worst +0.467 ns, in the backward traceback; ``runs/placed_timing.rst``, seventh base). Its global route
+left 0 edges after the full route, 0 after the design repair, 1 after the timing repair, 0 after the last recovery
+and 0, 0 and 0 after the added updates; the stage's setup estimate was +0.917 ns (sixth base +0.906 ns), and
+met1 to met4 carried 1,152,282 tracks of demand after the full route against 1,217,429 on the sixth base. The route
+check passed with +1.027 ns of setup at the slow corner, +0.139 ns of hold at the fast corner and a worst slew of
+0.634 ns. ``make grt-overflow`` passes with no row, and failed on this build while ``signoff/pending`` still held the
+row (a stale row). The row ``flow:global_route`` left ``signoff/pending``.
+
+The record run of the seventh base at commit 76c05f5, whose flow also brings the port registers to the clock's mean
+arrival after the tree (``runs/route_clock_tree.rst``, seventh base), placed the same ``placed.def`` and left 0 edges
+after the full route, 0 after the design repair, 1 after the timing repair (a horizontal edge at x 2,436 um,
+y 1,925 um, in the forward trellis region and in a strap's gcell column) and 0 after the last recovery and each added
+update. Detailed routing, the route check and both sign-offs passed (``runs/signoff_runs.rst``, record run of the
+seventh base).

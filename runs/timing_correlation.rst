@@ -289,3 +289,21 @@ Not checked
 - The routed slew repair (``flow/eco_slew.tcl``) still chooses its nets on the router's extraction. It was not moved
   to the new SPEF, so the slew margin of the late stages was not revisited.
 - The 1.5 ps left at ss was not traced.
+
+Seventh base
+------------
+
+On the seventh base (record run at commit 76c05f5) the same comparison, by ``make timing-correlation
+CORRELATION_DIR=build/signoff/okara_eq`` on the record build::
+
+     sign-off      flow    diff  endpoint (max, worst 100 of each side)
+        1.057     1.057   -0.6p  u_clock_reset.u_gate_ingress.u_cell/GATE
+        1.159     1.156   -2.1p  u_merge.u_egress.skid_data_q[10]$_DFFE_PP0P_/D
+    compared 101 endpoints, largest difference 2.1 ps, 0 over 20 ps
+
+     sign-off      flow    diff  endpoint (min, worst 100 of each side)
+        0.130     0.130   -0.1p  u_engine_bwd.u_channel_table.prefilter_beats[242]$_DFFE_PP_/SCD
+    compared 100 endpoints, largest difference 0.2 ps, 0 over 20 ps
+
+Setup at ss and hold at ff agree within 2.1 ps and 0.2 ps. Revision B's round read +0.670 ns of setup at ss at
+9.615 ns, against sign-off's +0.672 ns (``revb_base_timing.rst``, seventh base).
