@@ -460,6 +460,15 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,784
      - ``signoff_runs.rst``, ``route_clock_tree.rst``
+   * - seventh base, make signoff --release at commit a7bc08f from an empty build folder (Release 3.0)
+     - both levels PASS (release), every project check passes
+     - +1.057 / +0.672
+     - 0
+     - +0.127
+     - 0 edges (0 after repair)
+     - 0
+     - 113,784
+     - ``signoff_runs.rst``
 
 Routed base: partial sign-off
 -----------------------------
