@@ -166,7 +166,8 @@ before a transfer, and ``in_first`` and ``in_data`` may change in any cycle
 without a transfer. ``in_ready`` does not depend on the ingress inputs of the
 same cycle and may be 0 in any cycle. While samples arrive it is 1 in at most
 every other cycle, since each sample takes two store writes, but a source must
-not rely on any pattern.
+not rely on any pattern. Progress is promised only to a source that holds
+``in_valid`` at 1 until the beat is transferred.
 
 Once ``out_valid`` is 1 it stays 1, and ``out_first``, ``out_last`` and
 ``out_data`` hold their values, until the beat is transferred or a core reset
@@ -285,8 +286,7 @@ Byte    Content
 6       data bits 7:0
 ======  ==================================================
 
-The node's address is the parameter ``NODE_ADDRESS``, 0x10 by default. It
-answers a frame that carries its address and command 0x01 (read) or 0x02
+The node's address is 0x10. It answers a frame that carries its address and command 0x01 (read) or 0x02
 (write) by setting bit 7 of the command (0x81 or 0x82). A read answer carries
 the register value in bytes 3 to 6. A write stores bytes 3 to 6 and echoes
 them unchanged. Bytes 1 and 2 are echoed unchanged. Every other frame,
@@ -366,7 +366,10 @@ Registers
        agree, 0 to 15
    * - ``STATUS.busy``
      - bit 0 ingress, bit 1 forward engine, bit 2 backward engine, bit 3
-       merge, each 1 while the unit holds a burst
+       merge, each 1 while the unit holds a burst. An engine holds a burst
+       from the end of its header (or its abort), or from the end of its
+       previous burst's traceback if that is later, until its own traceback
+       ends, waits for samples included.
    * - ``STATUS.frame_error``
      - sticky, set by a dropped frame, cleared by writing 1
    * - ``BURSTS_IN``
@@ -403,8 +406,9 @@ reaches the core copy at most 10 ``ring_clk`` cycles after the idle cycle that
 ends the write frame. The three fields always change together in the core.
 
 ``busy`` and the three burst counters cross the other way, continuously. A
-change in the core reaches the ring registers within 10 ``ring_clk`` cycles. A
-testbench that compares the counters with its own counts reads them after the
+burst counter shows a transfer that it counts (beat 180, an ``out_last`` beat
+or an aborting ``in_first`` beat) within 10 ``ring_clk`` cycles after that
+transfer. A testbench that compares the counters with its own counts reads them after the
 traffic has been idle for at least that long.
 
 Ingress
@@ -504,7 +508,9 @@ beat that the source offers from the first cycle after the reset is not taken
 before then. Once taken, it opens a burst if its ``in_first`` is 1 and is
 dropped otherwise. ``out_valid`` stays 0 until a new burst is complete. After a
 ring reset the node answers a frame in whole or ignores it in whole, without a
-frame error. A frame is answered if ``ring_in_valid`` has been 0 for at least
-the first four ``ring_clk`` cycles after ``ring_rst_n`` rises. A frame that
-starts earlier may be ignored. After both resets both rules apply, and
-``in_ready`` waits for the resend that follows the later release.
+frame error. Every whole frame that follows an idle cycle in or after the
+fourth ``ring_clk`` cycle after ``ring_rst_n`` rises is answered. An earlier
+frame may be ignored, whole. After both resets both rules apply, and
+``in_ready`` waits for the resend that follows the later release. With the
+ring's ``enable`` at 1, it rises within 10 ``ring_clk`` cycles after the later
+release.

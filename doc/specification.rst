@@ -132,6 +132,9 @@ format for I and for Q.
    * - channel tap and rotated tap
      - h_i, hr_i
      - complex, 12 bits signed, i = 0 to 6
+   * - table entry
+     - T(h, p)
+     - complex, exact, 13 bits signed
    * - residual
      - e
      - complex, exact (15 bits signed), then saturated to -128 to 127
