@@ -37,8 +37,8 @@ placed-slack: place
 grt-overflow: grt
 	python3 tools/grt_overflow.py --check --pending signoff/pending $(GRT_DIR)/grt.log
 
-ci: model cases docs bench mutants xcheck equivalence place early floorplan-check placed-slack grt-overflow route route-check \
-	scan-shift equivalence-layout
+ci: model cases docs bench unit mutants xcheck equivalence place early floorplan-check placed-slack grt-overflow route \
+	route-check scan-shift equivalence-layout
 
 # The whole sign-off rebuilds revision A to GDS and its hand-off views, signs it off, and runs the project's own checks
 # of what the command does not measure. It then runs the ECO rounds of revision B on that database, builds revision B's

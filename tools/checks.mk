@@ -46,6 +46,13 @@ xcheck:
 	  grep -v -e 'warning' -e '^ *$$' $(XCHECK_DIR)/sim.log | tail -12; \
 	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log
 
+# unit testbenches of tb/unit, at each direction and lane count that a bench takes
+UNIT_DIR ?= $(CHECKS_DIR)/unit
+
+.PHONY: unit
+unit:
+	UNIT_BUILD=$(abspath $(UNIT_DIR)) UNIT_THREADS=$(THREADS) tools/run_unit.sh
+
 # equivalence of the synthesized netlist, and of the layout's with scan held off, to the RTL
 EQ_NETLIST ?= $(SYNTH_DIR)/okara_eq.v
 EQ_STAGES ?= $(SYNTH_DIR)/stages
