@@ -75,7 +75,8 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both +seed=1"
+      "+test=reset_both +seed=1",
+      "+test=busy_offer"
     ]
   },
   "spec": "doc/specification.rst",

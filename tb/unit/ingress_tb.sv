@@ -294,6 +294,25 @@ module ingress_tb;
     end
   endtask
 
+  // a beat that is offered and refused is not held, so it must not show as busy
+  task automatic check_refused(input string what, input int cycles);
+    int busy_cycles;
+    busy_cycles = 0;
+    for (int c = 0; c < cycles; c++) begin
+      @(posedge core_clk);
+      #3;
+      check({what, ", in_valid"}, in_valid, 1'b1);
+      check({what, ", in_ready"}, in_ready, 1'b0);
+      if (busy !== 1'b0) begin
+        busy_cycles++;
+      end
+    end
+    if (busy_cycles != 0) begin
+      $display("FAIL %s: busy in %0d of %0d cycles at cycle %0d", what, busy_cycles, cycles, cycle);
+      errors++;
+    end
+  endtask
+
   task automatic release_bank(input logic parity, input int which);
     @(posedge core_clk);
     #1;
@@ -314,6 +333,16 @@ module ingress_tb;
 
     wait_cycles(3);
     rst_n = 1'b1;
+
+    // disabled: a first beat offered and refused, then withdrawn
+    junk.first = 1'b1;
+    junk.data = 48'h0f1f_0f1f_0f1f;
+    source.push_back(junk);
+    wait_cycles(2);
+    check_refused("first beat offered while disabled", 20);
+    source.delete();
+    wait_cycles(2);
+    check("busy after the offer is withdrawn", busy, 1'b0);
 
     // disabled: nothing is taken; then beats without a first beat are dropped while no burst is open
     junk.first = 1'b0;
@@ -382,7 +411,8 @@ module ingress_tb;
 
     // burst 3 waits for bank 0, which needs all three releases
     queue_burst(3, 1'b0, 35);
-    wait_cycles(40);
+    wait_cycles(5);
+    check_refused("first beat of burst 3 offered with both banks taken", 35);
     check("in_ready before bank 0 release", in_ready, 1'b0);
     if (source.size() != 35) begin
       $display("FAIL %0d beats left, expected 35 (burst 3 held)", source.size());
