@@ -28,6 +28,13 @@ module clock_reset_tb;
 
   clock_reset dut (.*);
 
+  real  hs_core_fall = -1.0;
+  real  hs_ring_fall = -1.0;
+  real  port_fall;
+
+  always @(negedge hs_core_rst_n) hs_core_fall = $realtime;
+  always @(negedge hs_ring_rst_n) hs_ring_fall = $realtime;
+
   always @(posedge clk_ingress) gated_edges[0]++;
   always @(posedge clk_fwd) gated_edges[1]++;
   always @(posedge clk_bwd) gated_edges[2]++;
@@ -50,6 +57,22 @@ module clock_reset_tb;
     @(posedge clock);
     #1;
     check({what, " two edges after release"}, synced, 1'b1);
+  endtask
+
+  // a reset of the other domain reaches a handshake reset through that domain's synchronizer, so the handshake
+  // reset falls exactly at one of the next two rising edges of its own clock
+  task automatic reaches_at_edge(input string what, ref logic clock, ref real fall, input real port_fall);
+    real edges [2];
+    @(posedge clock);
+    edges[0] = $realtime;
+    @(posedge clock);
+    edges[1] = $realtime;
+    #1;
+    if (fall <= port_fall || (fall != edges[0] && fall != edges[1])) begin
+      $display("FAIL %s: fell at %0.3f ns, port at %0.3f ns, expected at a rising edge (%0.3f or %0.3f ns)", what, fall,
+               port_fall, edges[0], edges[1]);
+      errors++;
+    end
   endtask
 
   task automatic count_edges(input string what, input int cycles, input int expected [4]);
@@ -80,21 +103,29 @@ module clock_reset_tb;
     #1;
     check("core handshake released", hs_core_rst_n, 1'b1);
 
-    // assertion is asynchronous, and a reset of either domain resets both handshake halves
+    // a reset of either domain resets both handshake halves, its own at once and the other at that half's clock edge
     #3;
     ring_rst_n = 1'b0;
+    port_fall = $realtime;
     #1;
     check("ring reset asserts at once", ring_rst_sync_n, 1'b0);
-    check("ring reset reaches the core handshake", hs_core_rst_n, 1'b0);
+    check("ring reset reaches the ring handshake at once", hs_ring_rst_n, 1'b0);
     check("ring reset leaves the core", core_rst_sync_n, 1'b1);
-    #100;
+    check("ring reset not at once in the core handshake", hs_core_rst_n, 1'b1);
+    reaches_at_edge("ring reset in the core handshake", core_clk, hs_core_fall, port_fall);
+    #(port_fall + 100 - $realtime);
     ring_rst_n = 1'b1;
-    #2;
+    repeat (3) @(posedge ring_clk);
+    #3;
+    check("released after the ring reset", ring_rst_sync_n && hs_ring_rst_n && hs_core_rst_n, 1'b1);
     core_rst_n = 1'b0;
+    port_fall = $realtime;
     #1;
     check("core reset asserts at once", core_rst_sync_n, 1'b0);
-    check("core reset reaches the ring handshake", hs_ring_rst_n, 1'b0);
-    #100;
+    check("core reset reaches the core handshake at once", hs_core_rst_n, 1'b0);
+    check("core reset not at once in the ring handshake", hs_ring_rst_n, 1'b1);
+    reaches_at_edge("core reset in the ring handshake", ring_clk, hs_ring_fall, port_fall);
+    #(port_fall + 100 - $realtime);
     core_rst_n = 1'b1;
     repeat (3) @(posedge ring_clk);
     #1;
