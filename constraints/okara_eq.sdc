@@ -128,7 +128,8 @@ if {$mode eq "func"} {
 
   # core_clk and ring_clk crossings
   # Configuration and status cross by request and acknowledge through two-flop synchronizers, with the data held until
-  # the acknowledge returns. Each direction is bounded to one core period instead of timed against unrelated edges.
+  # the acknowledge returns, and each domain's synchronized reset enters the other's handshake reset synchronizer. Each
+  # direction is bounded to one core period instead of timed against unrelated edges.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
   # ring to core, as above
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -588,9 +588,17 @@ Resets
 Each domain has an active-low reset, ``core_rst_n`` and ``ring_rst_n``. A reset
 is asserted asynchronously and released through a two-stage synchronizer in
 its own domain. With ``test_mode`` at 1 the synchronizers are bypassed and each
-reset comes straight from its port. The flops of the configuration and status
-handshake are cleared by either reset in both domains, so a reset of one
-domain alone clears both halves of any transfer in flight. When either reset
+reset comes straight from its port. The request, acknowledge and synchronizer
+flops of the configuration and status handshakes, and the ring's copies of the
+status, are cleared by either reset in both domains, so a reset of one domain
+alone clears both halves of any transfer in flight. A domain's own reset clears
+its half at once. The other domain's reset, once past that domain's own
+synchronizer, reaches it through a second two-stage synchronizer on its own
+clock, so the clear lands just after a clock edge of its own and never while a
+register of its domain captures a cleared flop. The held
+data of both handshakes have no reset and change only when a request is sent,
+so a load in the other domain while a reset clears the request and acknowledge
+takes the value already sent or the one in flight, whole. When either reset
 ends, the ring domain sends the whole configuration to the core again, so the
 two copies cannot be left apart. While a domain is in reset its ports accept
 nothing. What each reset clears, and what is seen at the ports, is given in
@@ -632,7 +640,8 @@ enable on ``scan_en``, so every gate is open in ``shift``.
 ==========  ================================================================
 Unit gate   Enabled while
 ==========  ================================================================
-ingress     ``in_valid`` is 1, the ingress is busy, or a release pulse arrives
+ingress     ``in_valid`` or its port register is 1, the ingress is busy, or a
+            release pulse arrives
 engine      the engine is busy, header beats are written, or its next burst is
             pending
 merge       the merge is busy, or either engine presents a symbol or a done

@@ -42,18 +42,20 @@ module clock_reset (
     .q     (ring_release)
   );
 
-  // the handshake flops of both domains take either reset, so a reset of one domain clears both halves
+  // The handshake flops of both domains take either reset, so a reset of one domain clears both halves. The other
+  // domain's synchronized reset passes through this synchronizer, so it clears them at an edge of their own clock and
+  // never while a register of that domain captures them.
   sync_cell u_hs_core_sync (
     .clk   (core_clk),
-    .rst_n (either_rst_n),
-    .d     (1'b1),
+    .rst_n (core_rst_n),
+    .d     (ring_release),
     .q     (hs_core_release)
   );
 
   sync_cell u_hs_ring_sync (
     .clk   (ring_clk),
-    .rst_n (either_rst_n),
-    .d     (1'b1),
+    .rst_n (ring_rst_n),
+    .d     (core_release),
     .q     (hs_ring_release)
   );
 

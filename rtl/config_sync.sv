@@ -44,17 +44,21 @@ module config_sync (
     if (!hs_ring_rst_n) begin
       dirty_q <= 1'b1;
       req_q <= 1'b0;
-      hold_enable_q <= 1'b0;
-      hold_llr_shift_q <= 3'd0;
-      hold_rel_cap_q <= 4'hf;
     end else begin
       dirty_q <= (dirty_q && !launch) || control_written;
       if (launch) begin
         req_q <= !req_q;
-        hold_enable_q <= control_enable;
-        hold_llr_shift_q <= control_llr_shift;
-        hold_rel_cap_q <= control_rel_cap;
       end
+    end
+  end
+
+  // The held data take no reset. A reset clears the request and acknowledge at different times in the two domains,
+  // and the core may load the held data in between, so they keep the value in flight or the one already sent.
+  always_ff @(posedge ring_clk) begin
+    if (launch) begin
+      hold_enable_q <= control_enable;
+      hold_llr_shift_q <= control_llr_shift;
+      hold_rel_cap_q <= control_rel_cap;
     end
   end
 

@@ -361,7 +361,10 @@ module ingress (
   assign ev_burst_in = ev_in_q;
   assign ev_burst_abort = ev_abort_q;
 
-  assign busy = open_q || pending_q || in_valid_q || word1_valid_q || done_valid_q || wr_en_q || hdr_we_q || ev_in_q || ev_abort_q;
-  assign clk_en = in_valid || busy || fwd_release || bwd_release || merge_release || (cfg_enable != enable_q);
+  // an offered beat that is not taken is not held, but the port register still needs the clock
+  assign busy = open_q || pending_q || take || word1_valid_q || done_valid_q || wr_en_q || hdr_we_q || ev_in_q
+      || ev_abort_q;
+  assign clk_en = in_valid || in_valid_q || busy || fwd_release || bwd_release || merge_release
+      || (cfg_enable != enable_q);
 
 endmodule

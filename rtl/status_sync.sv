@@ -67,12 +67,14 @@ module status_sync (
   always_ff @(posedge core_clk or negedge hs_core_rst_n) begin
     if (!hs_core_rst_n) begin
       req_q <= 1'b0;
-      hold_busy_q <= '0;
-      hold_in_q <= '0;
-      hold_out_q <= '0;
-      hold_aborted_q <= '0;
     end else if (launch) begin
       req_q <= !req_q;
+    end
+  end
+
+  // held data without reset, as in the configuration handshake
+  always_ff @(posedge core_clk) begin
+    if (launch) begin
       hold_busy_q <= st_busy;
       hold_in_q <= bursts_in_q;
       hold_out_q <= bursts_out_q;

@@ -53,9 +53,14 @@ from = ["u_ring.u_config_sync.req_q", "u_ring.u_config_sync.ack_q", "u_ring.u_st
 reason = "toggle request and acknowledge of the configuration and status handshakes, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_core_sync.stage2_q", "u_clock_reset.u_ring_sync.stage2_q"]
+reason = "each domain's synchronized reset, through a two-flop synchronizer into the other domain's handshake reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_config_sync.hold_*", "u_ring.u_status_sync.hold_*"]
-reason = "held data, loaded only when the synchronized request toggles and stable until the acknowledge returns"
+reason = "held data without reset, sent with each request, stable until the acknowledge returns or a reset clears both halves"
 
 # structure
 
