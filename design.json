@@ -75,8 +75,7 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both +seed=1",
-      "+test=busy_offer"
+      "+test=reset_both +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,4 @@
-module okara_eq_tb #(
-  parameter int LANES = 16
-);
+module okara_eq_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -56,9 +54,7 @@ module okara_eq_tb #(
   logic [7:0] scan_in;
   wire [7:0] scan_out;
 
-  okara_eq #(
-    .LANES(LANES)
-  ) dut (
+  okara_eq dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .ring_clk(ring_clk),
@@ -974,12 +970,70 @@ module okara_eq_tb #(
     $display("truncated: %0d bursts completed, %0d aborted, %0d sent", expected_in, expected_aborted, bursts_received);
   endtask
 
+  // STATUS while the source holds a first beat that the ingress refuses
+  int offer_taken_before = 0;
+
+  task automatic read_status_offered(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    repeat (4) begin
+      if (in_valid !== 1'b1 || in_first !== 1'b1 || in_ready !== 1'b0)
+        finish_fail($sformatf("bench: in_valid %b in_first %b in_ready %b during the STATUS reads %s", in_valid, in_first,
+                              in_ready, what));
+      ring_read(REGISTER_STATUS, value);
+      if (value !== expected) finish_fail($sformatf("STATUS reads %08h %s, expected %08h", value, what, expected));
+    end
+    if (first_cycles.size() != offer_taken_before) finish_fail({"the offered first beat was taken ", what});
+  endtask
+
+  task automatic withdraw_offer();
+    restart_request = 1;
+    job_queue.delete();
+    while (in_valid !== 1'b0 && !finished) @(negedge core_clk);
+  endtask
+
   task automatic run_backpressure();
+    int set;
+    int segment;
+    int refused;
+    int stall_end;
     ready_mode = 1;
     ready_percent = 60;
     first_stall_cycles = 2500;
     long_stall_per_mille = 2;
-    plain_run("workload");
+    load_set("workload", set);
+    watchdog_cycles = core_cycle + 2000 + 2 * (INTERVAL_LIMIT + LATENCY_LIMIT) + 2500 * set_segment_count[set];
+    queue_set(set);
+
+    // the first stall is held until the next first beat has been refused for longer than one burst interval and the
+    // latency limit together, by when both engines are done with the bursts taken and only the merge holds any
+    while (first_stall_cycles > 0 && !finished) @(negedge core_clk);
+    stall_end = ready_low_until;
+    ready_low_until = watchdog_cycles;
+    refused = 0;
+    while (refused <= INTERVAL_LIMIT + LATENCY_LIMIT && !finished) begin
+      @(negedge core_clk);
+      if (in_valid === 1'b1 && in_first === 1'b1 && !open_burst && in_ready === 1'b0) refused++;
+      else refused = 0;
+    end
+    segment = current_segment;
+    if (current_beat != 0) finish_fail("bench: the refused beat is not the first of its segment");
+    offer_taken_before = first_cycles.size();
+    ring_acquire();
+    read_status_offered(32'h8, "under back-pressure with no burst open");
+    withdraw_offer();
+    ring_wait(10);
+    ring_read_expect(REGISTER_STATUS, 32'h8, '1);
+    ring_release();
+    $display("backpressure: %0d bursts taken before the ingress refused the next first beat", expected_in);
+
+    // the refused burst and the rest of the set under random back-pressure
+    ready_low_until = stall_end;
+    for (; segment < set_segment_first[set] + set_segment_count[set]; segment++) job_queue.push_back(segment);
+    drain();
+    check_counters();
+    ring_acquire();
+    ring_read_expect(REGISTER_STATUS, 32'h0, '1);
+    ring_release();
   endtask
 
   task automatic run_ring();
@@ -1056,8 +1110,22 @@ module okara_eq_tb #(
     ring_write(REGISTER_CONTROL, 32'hFFFF_FFFF);
     ring_read_expect(REGISTER_CONTROL, CONTROL_FIELDS, '1);
 
-    // configuration for the ring set
+    // configuration for the ring set, first with enable = 0 while the first beat is offered and refused
     enabled = control_value(segment_cfg[burst_segment(set, 0)], 1'b1);
+    first_segment = burst_segment(set, 0);
+    second_segment = burst_segment(set, 1);
+    ring_write(REGISTER_CONTROL, enabled & ~32'h1);
+    ring_control = enabled & ~32'h1;
+    ring_wait(10);
+    config_skip = 1;
+    offer_taken_before = first_cycles.size();
+    job_queue.push_back(first_segment);
+    while (!(in_valid === 1'b1 && current_segment == first_segment) && !finished) @(negedge core_clk);
+    read_status_offered(32'h0, "with CONTROL.enable = 0 and no burst open");
+    withdraw_offer();
+    ring_wait(10);
+    ring_read_expect(REGISTER_STATUS, 32'h0, '1);
+    config_skip = 0;
     ring_write(REGISTER_CONTROL, enabled);
     ring_read_expect(REGISTER_CONTROL, enabled, '1);
     ring_control = enabled;
@@ -1065,8 +1133,6 @@ module okara_eq_tb #(
     ring_release();
 
     // enable cleared during a burst lets it complete and holds the next one
-    first_segment = burst_segment(set, 0);
-    second_segment = burst_segment(set, 1);
     if (control_value(segment_cfg[second_segment], 1'b1) != enabled) finish_fail("ring set: first two bursts need the same configuration");
     job_queue.push_back(first_segment);
     wait_beat(first_segment, 20);
@@ -1284,88 +1350,6 @@ module okara_eq_tb #(
     check_counters();
   endtask
 
-  // STATUS while the source holds a first beat that the ingress refuses
-  int offer_taken_before = 0;
-
-  task automatic read_status_offered(input logic [31:0] expected, input string what);
-    logic [31:0] value;
-    repeat (4) begin
-      if (in_valid !== 1'b1 || in_first !== 1'b1 || in_ready !== 1'b0)
-        finish_fail($sformatf("bench: in_valid %b in_first %b in_ready %b during the STATUS reads %s", in_valid, in_first,
-                              in_ready, what));
-      ring_read(REGISTER_STATUS, value);
-      if (value !== expected) finish_fail($sformatf("STATUS reads %08h %s, expected %08h", value, what, expected));
-    end
-    if (first_cycles.size() != offer_taken_before) finish_fail({"the offered first beat was taken ", what});
-  endtask
-
-  task automatic withdraw_offer();
-    restart_request = 1;
-    job_queue.delete();
-    while (in_valid !== 1'b0 && !finished) @(negedge core_clk);
-  endtask
-
-  task automatic run_busy_offer();
-    int set;
-    int burst;
-    int refused;
-    logic [31:0] disabled;
-    load_set("workload", set);
-    if (control_value(segment_cfg[burst_segment(set, 0)], 1'b1) != CONTROL_RESET)
-      finish_fail("busy_offer needs workload bursts with the CONTROL reset configuration");
-    watchdog_cycles = core_cycle + 20000 + 2500 * set_segment_count[set];
-
-    // CONTROL.enable = 0 with no burst open
-    disabled = CONTROL_RESET & ~32'h1;
-    ring_acquire();
-    ring_write(REGISTER_CONTROL, disabled);
-    ring_control = disabled;
-    ring_wait(10);
-    ring_release();
-    config_skip = 1;
-    offer_taken_before = first_cycles.size();
-    job_queue.push_back(burst_segment(set, 0));
-    while (!(in_valid === 1'b1 && current_segment == burst_segment(set, 0)) && !finished) @(negedge core_clk);
-    ring_acquire();
-    read_status_offered(32'h0, "with CONTROL.enable = 0 and no burst open");
-    withdraw_offer();
-    ring_wait(10);
-    ring_read_expect(REGISTER_STATUS, 32'h0, '1);
-    ring_write(REGISTER_CONTROL, CONTROL_RESET);
-    ring_control = CONTROL_RESET;
-    ring_release();
-    config_skip = 0;
-
-    // out_ready held at 0 until the next first beat has been refused for longer than one burst interval and the
-    // latency limit together, by when both engines are done with the bursts taken and only the merge holds any
-    ready_mode = 1;
-    ready_low_until = watchdog_cycles;
-    for (burst = 0; burst < set_burst_count[set]; burst++) job_queue.push_back(burst_segment(set, burst));
-    refused = 0;
-    while (refused <= INTERVAL_LIMIT + LATENCY_LIMIT && !finished) begin
-      @(negedge core_clk);
-      if (in_valid === 1'b1 && in_first === 1'b1 && !open_burst && in_ready === 1'b0) refused++;
-      else refused = 0;
-    end
-    offer_taken_before = first_cycles.size();
-    ring_acquire();
-    read_status_offered(32'h8, "under back-pressure with no burst open");
-    withdraw_offer();
-    ring_wait(10);
-    ring_read_expect(REGISTER_STATUS, 32'h8, '1);
-    ring_release();
-    $display("busy_offer: %0d bursts taken before the ingress refused the next first beat", expected_in);
-
-    // the rest of the set once out_ready returns
-    ready_mode = 0;
-    for (burst = expected_in; burst < set_burst_count[set]; burst++) job_queue.push_back(burst_segment(set, burst));
-    drain();
-    check_counters();
-    ring_acquire();
-    ring_read_expect(REGISTER_STATUS, 32'h0, '1);
-    ring_release();
-  endtask
-
   initial begin : main
     string name;
     if (!$value$plusargs("test=%s", name)) name = "workload";
@@ -1389,7 +1373,6 @@ module okara_eq_tb #(
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
-      "busy_offer": run_busy_offer();
       default: finish_fail({"unknown test ", test_name});
     endcase
     if (ring_frames.size() != 0) finish_fail($sformatf("unexpected ring output frame %014h", ring_frames[0]));
