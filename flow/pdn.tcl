@@ -11,12 +11,15 @@ set_voltage_domain -name CORE -power VPWR -ground VGND
 # trellis's densest cells. The straps therefore stand 120 tracks apart, a VPWR and VGND pair every 110.4 um, and
 # take about 2.5% of met4 (runs/route_global_congestion.rst, run 30). The static drop budget of 3% a rail leaves room
 # for this: the sixth base dropped 0.08% with twice as many straps.
+# Each via stack from a rail up to a strap is one cut wide. With four or five cuts a layer across the strap, its pads
+# took met2 and met3 tracks at every row, and a strap column still overflowed on the eighth base. One cut gives
+# global routing 2.0% more met2 capacity and 3.2% more met3 (run 31).
 # The met5 straps are the block's supply pins, where the chip grid lands.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 110.4 -offset 55.2
 add_pdn_stripe -grid core_grid -layer met5 -width 3.2 -pitch 54.4 -offset 27.2
-add_pdn_connect -grid core_grid -layers {met1 met4}
+add_pdn_connect -grid core_grid -layers {met1 met4} -max_columns 1
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # srams
