@@ -12,21 +12,12 @@ if {$::env(VIEW) eq "abstract"} {
   exit
 }
 
-# constraints of one mode
-# They are written out resolved, so that they need none of the project's helper procedures.
-if {$::env(VIEW) eq "constraints"} {
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $out/okara_eq_$::env(MODE).sdc
-  exit
-}
-
-# parasitics of this corner, from the kit's extraction rules for it
+# parasitics of this corner, as delivered
+# The router's own extraction gives short nets up to a third more capacitance than the sign-off's, so the SPEF comes
+# from the sign-off's extraction of the final DEF, made ahead of this session.
 set corner $::env(VIEW)
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $out/okara_eq_$corner.spef
-read_spef $out/okara_eq_$corner.spef
+read_spef $::env(SPEF_FILE)
+report_parasitic_annotation
 
 # timing view
 # SDC_FILE here is a copy without the board driving cells, which the model would otherwise count into every arc from

@@ -8,6 +8,7 @@ parser.add_argument("--side", choices=["max", "min"], required=True)
 parser.add_argument("--count", type=int, default=100)
 parser.add_argument("--tolerance", type=float, default=0.020, help="ns")
 parser.add_argument("--show", type=int, default=10, help="rows to print")
+parser.add_argument("--label", default="flow", help="heading of the first file's column")
 args = parser.parse_args()
 
 
@@ -88,7 +89,7 @@ for name in chosen:
     table.append((theirs, name, ours, difference))
 
 table.sort()
-print(f"{'sign-off':>9} {'flow':>9} {'diff':>7}  endpoint ({args.side}, worst {args.count} of each side)")
+print(f"{'sign-off':>9} {args.label:>9} {'diff':>7}  endpoint ({args.side}, worst {args.count} of each side)")
 worst = max(table, key=lambda row: abs(row[3]) if row[2] is not None else float("inf"))
 for theirs, name, ours, difference in table[:args.show] + ([worst] if worst not in table[:args.show] else []):
     ours_text = "missing" if ours is None else f"{ours:9.3f}"
