@@ -407,14 +407,16 @@ $(RESULTS_DIR)/okara_eq.gds: $(FINAL_DIR)/final.def
 gds: $(RESULTS_DIR)/okara_eq.def $(RESULTS_DIR)/okara_eq.gds
 
 # hand-off views: GDS, abstract LEF, netlists, resolved constraints of each mode, SPEF and a timing model for each
-# corner, and for revision B the ECO scripts that made it. Every corner is written in a session of its own so that no
-# view takes another corner's delays. REVISION picks the database, netlist, GDS and core period, and every one of
-# them can be given on the command line instead.
+# corner, and for revision B the ECO scripts that made it. Each corner's SPEF is extracted from the final DEF as
+# sign-off extracts it, and its timing model is written on that SPEF in a session of its own, so that no view takes
+# another corner's delays. The constraints are resolved on all three SPEF. REVISION picks the database, DEF, netlist,
+# GDS and core period, and every one of them can be given on the command line instead.
 REVISION ?= a
 TYPICAL_LIB := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 # revision A: the base layout
 HANDOFF_ODB_a = $(FINAL_DIR)/final.odb
+HANDOFF_DEF_a = $(FINAL_DIR)/final.def
 HANDOFF_NETLIST_a = $(FINAL_DIR)/final.v
 HANDOFF_GDS_a = $(RESULTS_DIR)/okara_eq.gds
 HANDOFF_PERIOD_a = 10.0
@@ -422,21 +424,32 @@ HANDOFF_ECO_SCRIPTS_a =
 
 # revision B: the last ECO round, whose folder ECO_B_FINAL_DIR is set with the rounds' targets
 HANDOFF_ODB_b = $(ECO_B_FINAL_DIR)/final.odb
+HANDOFF_DEF_b = $(ECO_B_FINAL_DIR)/final.def
 HANDOFF_NETLIST_b = $(ECO_B_FINAL_DIR)/final.v
 HANDOFF_GDS_b = $(firstword $(wildcard $(ECO_B_FINAL_DIR)/*.gds))
 HANDOFF_PERIOD_b = $(PERIOD_B)
 HANDOFF_ECO_SCRIPTS_b = $(sort $(wildcard eco/*.tcl))
 
 HANDOFF_ODB ?= $(HANDOFF_ODB_$(REVISION))
+HANDOFF_DEF ?= $(HANDOFF_DEF_$(REVISION))
 HANDOFF_NETLIST ?= $(HANDOFF_NETLIST_$(REVISION))
 HANDOFF_GDS ?= $(HANDOFF_GDS_$(REVISION))
 HANDOFF_PERIOD ?= $(HANDOFF_PERIOD_$(REVISION))
 HANDOFF_ECO_SCRIPTS ?= $(HANDOFF_ECO_SCRIPTS_$(REVISION))
 HANDOFF_DIR ?= build/handoff/$(REVISION)
 
-HANDOFF_VIEW = VIEW=$(1) LIBS='$(2) $(SRAM_LIBS)' EXTRACTION_RULES=$(3) ODB_FILE=$(HANDOFF_ODB) OUT_DIR=$(HANDOFF_DIR) \
-	CORE_PERIOD=$(HANDOFF_PERIOD) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
-	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/handoff_views.tcl \
+HANDOFF_VIEW = VIEW=$(1) LIBS='$(2) $(SRAM_LIBS)' ODB_FILE=$(HANDOFF_ODB) OUT_DIR=$(HANDOFF_DIR) \
+	CORE_PERIOD=$(HANDOFF_PERIOD) $(LAYPNR) -exit -no_init -threads $(THREADS) flow/handoff_views.tcl \
+	>> $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
+# a corner's SPEF from the final DEF, by OpenROAD with the sign-off's extraction rules and cut resistances
+HANDOFF_SPEF = LEF_FILES='$(EXTRACTION_LEFS)' DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(HANDOFF_DIR)/okara_eq_$(1).spef \
+	EXTRACTION_RULES=$(call RCX_RULES,$(2)) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
+	flow/signoff_extraction.tcl >> $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
+# a mode's resolved constraints, by OpenROAD with the three corners' SPEF loaded
+HANDOFF_CONSTRAINTS = MODE=$(1) SDC_FILE=$(SDC_FILE) LEF_FILES='$(EXTRACTION_LEFS)' DEF_FILE=$(HANDOFF_DEF) \
+	SLOW_LIBS='$(SLOW_LIB) $(SRAM_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIB) $(SRAM_LIBS)' FAST_LIBS='$(FAST_LIB) $(SRAM_LIBS)' \
+	OUT_DIR=$(HANDOFF_DIR) CORE_PERIOD=$(HANDOFF_PERIOD) \
+	$(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/handoff_constraints.tcl \
 	>> $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
 
 $(FINAL_DIR)/final.v: $(FINAL_DIR)/final.def ;
@@ -444,7 +457,8 @@ $(FINAL_DIR)/final.v: $(FINAL_DIR)/final.def ;
 # the inputs are named after every makefile is read, so that a revision's folder may be set in a later include
 .SECONDEXPANSION:
 .PHONY: handoff
-handoff: $$(HANDOFF_ODB) $$(HANDOFF_NETLIST) $$(HANDOFF_GDS) flow/handoff_views.tcl $(SDC_FILE) scripts/check_views.py
+handoff: $$(HANDOFF_ODB) $$(HANDOFF_DEF) $$(HANDOFF_NETLIST) $$(HANDOFF_GDS) $(EXTRACTION_LEFS) $(SRAM_LIBS) \
+	flow/handoff_views.tcl flow/handoff_constraints.tcl flow/signoff_extraction.tcl $(SDC_FILE) scripts/check_views.py
 	test -n '$(HANDOFF_GDS)' || { echo "handoff: revision $(REVISION) has no GDS"; exit 1; }
 	test '$(REVISION)' = a -o -n '$(HANDOFF_ECO_SCRIPTS)' || { echo "handoff: revision $(REVISION) has no ECO scripts"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
@@ -452,19 +466,84 @@ handoff: $$(HANDOFF_ODB) $$(HANDOFF_NETLIST) $$(HANDOFF_GDS) flow/handoff_views.
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/okara_eq.gds
 	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/okara_eq.v
 	$(call HANDOFF_VIEW,abstract,$(TYPICAL_LIB))
-	MODE=func SDC_FILE=$(SDC_FILE) $(call HANDOFF_VIEW,constraints,$(TYPICAL_LIB))
-	MODE=shift SDC_FILE=$(SDC_FILE) $(call HANDOFF_VIEW,constraints,$(TYPICAL_LIB))
+
+	$(call HANDOFF_SPEF,slow,max)
+	$(call HANDOFF_SPEF,typical,nom)
+	$(call HANDOFF_SPEF,fast,min)
+
+	$(call HANDOFF_CONSTRAINTS,func)
+	$(call HANDOFF_CONSTRAINTS,shift)
 	grep -q 'create_clock .*-period $(HANDOFF_PERIOD)0* .*core_clk' $(HANDOFF_DIR)/okara_eq_func.sdc
 
 	sed '/^set_driving_cell/d' $(SDC_FILE) > $(HANDOFF_DIR)/views.sdc
-	SDC_FILE=$(HANDOFF_DIR)/views.sdc $(call HANDOFF_VIEW,slow,$(SLOW_LIB),$(call RCX_RULES,max))
-	SDC_FILE=$(HANDOFF_DIR)/views.sdc $(call HANDOFF_VIEW,typical,$(TYPICAL_LIB),$(call RCX_RULES,nom))
-	SDC_FILE=$(HANDOFF_DIR)/views.sdc $(call HANDOFF_VIEW,fast,$(FAST_LIB),$(call RCX_RULES,min))
+	SDC_FILE=$(HANDOFF_DIR)/views.sdc SPEF_FILE=$(HANDOFF_DIR)/okara_eq_slow.spef $(call HANDOFF_VIEW,slow,$(SLOW_LIB))
+	SDC_FILE=$(HANDOFF_DIR)/views.sdc SPEF_FILE=$(HANDOFF_DIR)/okara_eq_typical.spef \
+	  $(call HANDOFF_VIEW,typical,$(TYPICAL_LIB))
+	SDC_FILE=$(HANDOFF_DIR)/views.sdc SPEF_FILE=$(HANDOFF_DIR)/okara_eq_fast.spef $(call HANDOFF_VIEW,fast,$(FAST_LIB))
 	rm $(HANDOFF_DIR)/views.sdc
 	python3 scripts/check_views.py $(HANDOFF_DIR) > $(HANDOFF_DIR)/views_check.txt || { cat $(HANDOFF_DIR)/views_check.txt; exit 1; }
 	cat $(HANDOFF_DIR)/views_check.txt
 	$(if $(HANDOFF_ECO_SCRIPTS),mkdir -p $(HANDOFF_DIR)/eco && cp $(HANDOFF_ECO_SCRIPTS) $(HANDOFF_DIR)/eco/)
 	ls -lR $(HANDOFF_DIR)
+
+# hand-off views against the sign-off's own run on the same layout, after it: the delivered SPEF of each corner net by
+# net against the sign-off's, the delivered netlist, SPEF and functional constraints timed by OpenROAD one corner a
+# session against the sign-off's worst endpoints, and each timing model's clock-to-output and insertion delay arcs
+# against the same netlist timed as the model was written. Every corner runs, and the target fails at the end if any
+# part failed.
+HANDOFF_SIGNOFF_DIR_a = build/signoff/okara_eq
+HANDOFF_SIGNOFF_DIR_b = build/signoff/okara_eq_b
+HANDOFF_SIGNOFF_DIR ?= $(HANDOFF_SIGNOFF_DIR_$(REVISION))
+HANDOFF_CHECK_DIR ?= build/checks/handoff_$(REVISION)
+# The slack tolerance is the flow's bar against sign-off. Within it lie the antenna diodes, which the delivered netlist
+# leaves out while sign-off counts their pins, and the one reference register that the delivered constraints must
+# keep for every corner where sign-off takes the nearest at each.
+HANDOFF_SLACK_TOLERANCE ?= 0.020
+# The models are written by the router's timer, which reads the longest output nets up to 30 ps slower than OpenROAD's
+# at the slow corner (ring_out_data, from the ring node to the north edge), while both agree within 1 ps on the clock
+# tree.
+HANDOFF_ARC_TOLERANCE ?= 0.040
+HANDOFF_INSERTION_TOLERANCE ?= 0.005
+HANDOFF_TIMING = LEF_FILES='$(EXTRACTION_LEFS)' LIBS="$$lib $(SRAM_LIBS)" NETLIST_FILE=$(HANDOFF_DIR)/okara_eq.v \
+	SPEF_FILE=$(HANDOFF_DIR)/okara_eq_$$corner.spef SDC_FILE=$(HANDOFF_DIR)/okara_eq_func.sdc CORNER=$$corner \
+	CHECK=$(1) OUT_FILE=$(HANDOFF_CHECK_DIR)/$(1)_$$corner.tsv \
+	$(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/handoff_timing.tcl \
+	> $(HANDOFF_CHECK_DIR)/$(1)_$$corner.log 2>&1
+
+.PHONY: handoff-timing handoff-timing-b
+handoff-timing: $(EXTRACTION_LEFS) $(SRAM_LIBS)
+	rm -rf $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; \
+	for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow) lib=$(SLOW_LIB); name=ss_100C_1v60;; \
+	    typical) lib=$(TYPICAL_LIB); name=tt_025C_1v80;; \
+	    fast) lib=$(FAST_LIB); name=ff_n40C_1v95;; \
+	  esac; \
+	  echo "== $$corner: SPEF against the sign-off's"; \
+	  python3 scripts/compare_spef.py $(HANDOFF_DIR)/okara_eq_$$corner.spef \
+	    $(HANDOFF_SIGNOFF_DIR)/parasitics/$$name.spef || { echo "failed: $$corner SPEF"; status=1; }; \
+	  echo "== $$corner: delivered views against the sign-off's timing"; \
+	  $(call HANDOFF_TIMING,signoff) || { tail -5 $(HANDOFF_CHECK_DIR)/signoff_$$corner.log; status=1; }; \
+	  for side in max min; do \
+	    python3 scripts/compare_timing.py $(HANDOFF_CHECK_DIR)/signoff_$$corner.tsv \
+	      $(HANDOFF_SIGNOFF_DIR)/timing/func/$$name/sta.tsv --side $$side --tolerance $(HANDOFF_SLACK_TOLERANCE) \
+	      --show 3 --label delivered \
+	      || { echo "failed: $$corner $$side slack"; status=1; }; \
+	  done; \
+	  echo "== $$corner: timing model against the netlist"; \
+	  $(call HANDOFF_TIMING,model) || { tail -5 $(HANDOFF_CHECK_DIR)/model_$$corner.log; status=1; }; \
+	  python3 scripts/check_model_arcs.py $(HANDOFF_DIR)/okara_eq_$$corner.lib $(HANDOFF_CHECK_DIR)/model_$$corner.tsv \
+	    --tolerance $(HANDOFF_ARC_TOLERANCE) --insertion-tolerance $(HANDOFF_INSERTION_TOLERANCE) \
+	    || { echo "failed: $$corner model arcs"; status=1; }; \
+	done; \
+	echo "handoff timing, revision $(REVISION): $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# revision B's views against the sign-off run of okara_eq_b
+handoff-timing-b:
+	$(MAKE) --no-print-directory handoff-timing REVISION=b
 
 # layout picture for the README, drawn by OpenROAD from the final DEF
 doc/layout.png: $(RESULTS_DIR)/okara_eq.def flow/layout_image.tcl
