@@ -20,8 +20,10 @@ Hand-off views
 
 ``make handoff`` writes revision A into ``build/handoff/a``. ``make handoff
 REVISION=b`` writes revision B into ``build/handoff/b`` from the last ECO
-round's folder, which ``ECO_B_FINAL_DIR`` names. Both use the same recipe, and
-each view of a corner is written in a router session of its own.
+round's folder, which ``ECO_B_FINAL_DIR`` names. Both use the same recipe. The
+SPEF of each corner is extracted from the revision's final DEF as sign-off
+extracts it, and each timing model is written on that SPEF in a router session
+of its own.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +43,12 @@ each view of a corner is written in a router session of its own.
    * - ``okara_eq_slow.lib``, ``okara_eq_typical.lib``, ``okara_eq_fast.lib``
      - timing models at ss 100 C 1.60 V, tt 25 C 1.80 V and ff -40 C 1.95 V
    * - ``okara_eq_slow.spef``, ``okara_eq_typical.spef``, ``okara_eq_fast.spef``
-     - parasitics from the kit's maximum, nominal and minimum extraction rules
+     - parasitics from OpenROAD's extraction with the kit's maximum, nominal
+       and minimum rules and the sign-off's cut resistances, the same as
+       sign-off's own
    * - ``okara_eq_func.sdc``, ``okara_eq_shift.sdc``
-     - resolved constraints of each mode at the revision's period
+     - resolved constraints of each mode at the revision's period, for every
+       corner
    * - ``eco/``
      - revision B only: the ECO scripts that made it from revision A
    * - ``views_check.txt``
@@ -57,7 +62,42 @@ output's clock-to-output and each clock's insertion delay fall from the slow
 model through the typical one to the fast one. In ``build/handoff/a`` the
 output arcs span 2.906 to 6.476 ns at ss, 1.573 to 3.512 ns at tt and 1.054 to
 2.330 ns at ff. Every corner's model uses the SRAMs' typical view (see
-`SRAM estimates`_).
+`SRAM estimates`_). The router's timer writes the models, and it reads the
+longest output nets (``ring_out_data``) up to 30 ps slower than OpenROAD's at
+the slow corner. Those arcs come out up to 30 ps late, which is pessimistic for
+setup at the chip and optimistic for hold.
+
+Each port budget of the constraints counts from the clock arrival at a
+reference register near the mean of all registers. The resolved files are
+written with all three corners' SPEF loaded and name the register nearest the
+mean at all three, where sign-off takes the nearest at each corner. Port slacks
+timed with the delivered files can therefore differ from sign-off's, by up to
+11 ps on the seventh base. The netlist ``okara_eq.v`` leaves out the 450
+antenna diodes, whose pins the SPEF names, so a timer reports those pins as not
+found and leaves out their capacitance (up to 5 ps of slack on the seventh
+base).
+
+``make handoff-timing`` checks the views after the sign-off run of the same
+layout (``make handoff-timing REVISION=b``, or ``make handoff-timing-b``, for
+revision B). At each corner it compares every net of the SPEF with sign-off's,
+times the netlist with the SPEF and ``okara_eq_func.sdc`` in OpenROAD, and
+compares the worst 100 setup and hold endpoints with sign-off's timing. It then
+times the netlist as the model is written and compares each model's
+clock-to-output and insertion delay arcs with it.
+
+=======================  ==================================================
+Comparison               Tolerance
+=======================  ==================================================
+SPEF, each net           0.1% of capacitance and of resistance
+endpoint slack           20 ps
+clock-to-output arc      40 ps
+insertion delay arc      5 ps
+=======================  ==================================================
+
+The slack tolerance is the flow's own bar against sign-off, and it holds the
+two differences above. The clock-to-output tolerance holds the router's timer
+on the ring outputs. Any file or report that is missing or not read fails the
+check.
 
 The sizes of revision A in ``build/handoff/a`` are:
 

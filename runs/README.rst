@@ -469,6 +469,16 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,784
      - ``signoff_runs.rst``
+   * - seventh base hand-off views, the router's extraction (before) and the sign-off's (after), timed from the
+       delivered files against the sign-off's timing
+     - hand-off timing check FAIL before, PASS after
+     - +0.858 before, +1.055 after (sign-off +1.057)
+     - 0
+     - +0.078 before, +0.130 after (func, ff)
+     - not read
+     - not run
+     - 113,784
+     - ``handoff_views.rst``
 
 Routed base: partial sign-off
 -----------------------------
