@@ -48,9 +48,10 @@ ci: model cases docs bench unit mutants xcheck equivalence place early floorplan
 # SIGNOFF_ARGS=--release applies the release bars to both levels.
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN_B := signoff run signoff/okara_eq_b.toml -j $(THREADS)
-OWN_CHECKS := grt-overflow route-check scan-shift xcheck equivalence equivalence-layout power-ratio clock-report out-budget-b
+OWN_CHECKS := grt-overflow route-check scan-shift xcheck equivalence equivalence-layout power-ratio clock-report out-budget-b \
+	handoff-timing
 OWN_CHECKS_B := eco-b-changes eco-b-grid eco-b-equivalence eco-b-equivalence-base eco-b-scan-shift eco-b-power-ratio \
-	eco-b-clocks
+	eco-b-clocks handoff-timing-b
 
 .PHONY: signoff
 signoff: gds handoff
