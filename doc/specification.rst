@@ -798,12 +798,13 @@ Power grid
 
 Signals route on met1 to met4. The grid has met1 rails along the rows, met4
 vertical straps and met5 horizontal straps. The met4 straps are 1.6 um wide,
-a ``VPWR`` and ``VGND`` pair every 110.4 um, each with a via stack down to
-every rail it crosses. A strap and its stacks leave a 6.9 um gcell column 14
-vertical tracks for signals where another keeps 19 or 20, and the trellis's
-densest cells overflowed global routing in those columns with a pair every
-55.2 um, so the straps stand no closer than the drop budget needs
-(``runs/route_global_congestion.rst``, run 30). The met5 straps cross every SRAM
+a ``VPWR`` and ``VGND`` pair every 110.4 um, each with a stack of single vias
+down to every rail it crosses. A strap and its stacks take signal tracks from
+the 6.9 um gcell column that they cross. The trellis's densest cells
+overflowed global routing in those columns with a pair every 55.2 um, and again
+with stacks as wide as the strap, so the straps stand no closer than the drop
+budget needs and each stack is one cut wide
+(``runs/route_global_congestion.rst``, runs 30 and 31). The met5 straps cross every SRAM
 and connect down to its met4 supply pins. The block's supply pins are its met5
 straps, where the chip grid lands. Static IR drop is at most 3% of the supply
 on each rail, analysed with the activity of the sustained run and 6 mW for
