@@ -59,9 +59,9 @@ cells, because the model would otherwise count the driver into every arc from
 an input, and with the clock source latency set to zero. Every model is
 written with only its own corner loaded. The recipe then fails unless every
 output's clock-to-output and each clock's insertion delay fall from the slow
-model through the typical one to the fast one. In ``build/handoff/a`` the
-output arcs span 2.906 to 6.476 ns at ss, 1.573 to 3.512 ns at tt and 1.054 to
-2.330 ns at ff. Every corner's model uses the SRAMs' typical view (see
+model through the typical one to the fast one. In ``build/handoff/a`` of the
+eighth base the output arcs span 2.635 to 6.571 ns at ss, 1.434 to 3.609 ns at
+tt and 0.958 to 2.393 ns at ff. Every corner's model uses the SRAMs' typical view (see
 `SRAM estimates`_). The router's timer writes the models, and it reads the
 longest output nets (``ring_out_data``) up to 30 ps slower than OpenROAD's at
 the slow corner. Those arcs come out up to 30 ps late, which is pessimistic for
@@ -72,8 +72,8 @@ reference register near the mean of all registers. The resolved files are
 written with all three corners' SPEF loaded and name the register nearest the
 mean at all three, where sign-off takes the nearest at each corner. Port slacks
 timed with the delivered files can therefore differ from sign-off's, by up to
-11 ps on the seventh base. The netlist ``okara_eq.v`` leaves out the 450
-antenna diodes, whose pins the SPEF names, so a timer reports those pins as not
+11 ps on the seventh base and 4.9 ps on the eighth. The netlist ``okara_eq.v``
+leaves out the antenna diodes (338 on the eighth base), whose pins the SPEF names, so a timer reports those pins as not
 found and leaves out their capacitance (up to 5 ps of slack on the seventh
 base).
 
@@ -104,18 +104,18 @@ The sizes of revision A in ``build/handoff/a`` are:
 ==========================  ============
 File                        Bytes
 ==========================  ============
-``okara_eq.gds``            242,777,852
-``okara_eq.lef``            73,356
-``okara_eq.v``              31,232,822
-``okara_eq_power.v``        91,858,435
-``okara_eq_slow.lib``       333,844
-``okara_eq_typical.lib``    356,773
-``okara_eq_fast.lib``       361,923
-``okara_eq_slow.spef``      256,448,776
-``okara_eq_typical.spef``   249,670,198
-``okara_eq_fast.spef``      240,031,119
-``okara_eq_func.sdc``       65,576
-``okara_eq_shift.sdc``      71,026
+``okara_eq.gds``            235,446,930
+``okara_eq.lef``            74,284
+``okara_eq.v``              31,407,452
+``okara_eq_power.v``        92,217,336
+``okara_eq_slow.lib``       324,666
+``okara_eq_typical.lib``    348,376
+``okara_eq_fast.lib``       356,351
+``okara_eq_slow.spef``      207,461,751
+``okara_eq_typical.spef``   205,016,074
+``okara_eq_fast.spef``      203,003,477
+``okara_eq_func.sdc``       67,771
+``okara_eq_shift.sdc``      73,069
 ==========================  ============
 
 
@@ -176,16 +176,16 @@ much against the chip's own registers that exchange data with it.
 ================  ===============  ==================  ===============
 Arc (ns)          ss (``slow``)    tt (``typical``)    ff (``fast``)
 ================  ===============  ==================  ===============
-``core_clk`` min  3.179            1.767               1.188
-``core_clk`` max  4.070            2.169               1.433
-``ring_clk`` min  1.016            0.573               0.392
-``ring_clk`` max  1.054            0.597               0.412
+``core_clk`` min  3.285            1.848               1.247
+``core_clk`` max  3.751            2.087               1.402
+``ring_clk`` min  0.882            0.519               0.365
+``ring_clk`` max  0.945            0.555               0.389
 ================  ===============  ==================  ===============
 
-These are the figures of ``build/handoff/a/views_check.txt`` of the seventh
-base (record run at commit 76c05f5). The views of revision B
+These are the figures of ``build/handoff/a/views_check.txt`` of the eighth
+base (record run at commit 11430e8). The views of revision B
 (``build/handoff/b/views_check.txt``) give the same figures, because ECO round 1
-changed no cell on the sixth base.
+changed no cell on the eighth base.
 
 
 Supply and keep-out
@@ -214,7 +214,7 @@ and stitched by location, with a lockup latch where a chain changes clock. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In ``shift``, ``scan_en``
 and ``test_mode`` are 1 and both clocks run from the tester at 20 MHz. The
 SRAMs are not in the chains. The scan shift simulation of the routed netlist in
-the record run of the seventh base (*Whole sign-off runs*) flushed all 8
+the record run of the eighth base (*Whole sign-off runs*) flushed all 8
 chains in 2,656 shift cycles. In functional operation ``scan_en`` and ``test_mode``
 must be held at 0. The chip's test controller can drive the 16 scan pins of
 both instances in parallel or chain them.

@@ -14,6 +14,21 @@ flag. Excerpt of its report::
 Survivors
 =========
 
+The mended RTL of commit b653a1a changes the draw, since the held registers of both handshakes now have an
+always block of their own. ``make THREADS=4 mutants`` on it (commit b09b8e3) and the sign-off run of the eighth base's
+record run (commit 11430e8) name four survivors, 2, 15 and 23 over all modules and 90 in control logic, with 90.0%
+over all modules and 95.0% in control logic. Survivor 2 is the step count mutant (3 before), 15 the extra survivor
+read (14 before), and 23 and 90 keep their numbers. The status handshake's holding register mutants (1 and 109 before)
+are no longer drawn. Excerpt of the record run's report::
+
+    PASS  mutants      2 of 2 items passed, 1535 s
+    note: survivor 2 (all): rtl/engine_control.sv:85: u_engine_fwd.u_control.steps[4] stuck at 0 in 'steps <= LAST_STEP', in the logic of u_engine_fwd.u_control.go (Yosys's $le, pin A, bit 4 of 6)
+    note: survivor 15 (all): rtl/survivor_store.sv:74: u_engine_fwd.u_traceback.read_buffer stuck at 1 in 'dec_en0 && read_buffer == b', in the logic of u_engine_fwd.u_survivor_store.dec_read0
+    note: survivor 23 (all): rtl/clock_gate.sv:8: u_clock_reset.u_gate_ingress.en stuck at 1 at pin GATE of u_clock_reset.u_gate_ingress.u_cell
+    note: survivor 90 (control): rtl/config_sync.sv:58: u_ring.u_config_sync.launch stuck at 1 as the condition of 'if (launch) begin', in the logic of u_ring.u_config_sync.hold_rel_cap_q
+
+The arguments below were written for the earlier draw's numbers, which the table gives.
+
 The sign-off runs of the second and third bases (the release run at commit 7fb93e8 and the record run at commit
 d8e5fb0) name the same six survivors, 1, 3, 14 and 23 over all modules and 90 and 109 in control logic. The draw
 numbers the step count mutant 3, where this record gave it as 2.

@@ -365,12 +365,48 @@ Placement meets setup at the slow corner (``placed slack: met``). The backward t
 the queue is 18 ps under revision B's budget of 0.485 ns at placement; the repairs after the tree and after global
 routing take it up, and the routed figures are in ``runs/signoff_runs.rst`` (record run of the seventh base).
 
+Eighth base
+-----------
+
+The eighth base is the mended RTL of commit b653a1a with single-cut via stacks in the power grid
+(``runs/route_global_congestion.rst``, run 31). ``make THREADS=4 placed-slack`` on the record run's build folder
+(commit 11430e8, ``placed.def`` MD5 86fece28...) failed::
+
+    placed setup WNS at the slow corner: -2.034 ns
+    placed slack: negative and not listed in signoff/pending
+
+Every failing endpoint is an upper ``scale_difference`` bit of the forward channel table (TNS -7.649 ns), on a path
+from ``rotate_difference[5]`` through 28 small gates and four slew buffers, 11.152 ns of arrival against 9.119 ns
+required. The table's RTL did not change, but synthesis of the new netlist gave the forward table 5,103 cells where
+the seventh base had 4,917, and a chain of ``o21ai`` and ``nand2`` cells where the seventh base's netlist had
+``maj3`` carries and +1.707 ns on the same path at placement. The backward table kept its size (4,925 cells). The
+placement step repairs only slew and load, and the timing repairs after the tree close the path: sign-off reads
++1.204 ns on ``scale_difference[19]`` at ss. ``signoff/pending`` lists the miss as ``placed_setup_slack``. The stage
+figures, by the same report:
+
+=============  ===================  ===================
+Stage          Seventh base slack   Eighth base slack
+=============  ===================  ===================
+trellis S0     +1.301               +1.305
+trellis S1     +0.994               +0.865
+trellis S2     +1.053               +0.734
+trellis S3     +0.639               +0.749
+prefilter      +1.094               +0.878
+traceback      +0.467               +0.758
+merge          +1.389               +0.999
+ingress        +2.217               +1.854
+=============  ===================  ===================
+
+The traceback now stands 0.273 ns over revision B's 0.485 ns stage budget; trellis S2 has the least margin, 0.249 ns.
+
 Still open
 ----------
 
 - Placement moves a stage by up to 0.5 ns between runs that differ little. On the fifth base the least margin over
-  the revision B budget is S3's, 0.261 ns; on the seventh base the traceback is 18 ps under that budget at
-  placement.
+  the revision B budget is S3's, 0.261 ns; on the seventh base the traceback was 18 ps under that budget at
+  placement, and on the eighth base S2 has the least margin, 0.249 ns.
+- Synthesis results move with any change to the netlist: on the eighth base the forward channel table's difference
+  path misses at placement by 2.034 ns, and ``signoff/pending`` lists it.
 - Synthesis still misses its 8.5 ns aim by 0.74 ns by its own estimate, on the path from ``gmsk_q`` to ``sv_diff``.
 - The clock tree stage legalizes cells again. Unless it runs ``flow/region_members.tcl`` first, it moves cells out of
   the regions as described above.

@@ -207,3 +207,31 @@ register-to-register path into a trellis stage, by the clock report of revision 
 1,852 trellis paths lie within 1.0 ns of failing there. The ECO session's own timer read +0.670 ns at ss and
 +0.130 ns of hold at ff, 2 ps and 0 ps from the sign-off. The port skew is 0.458 ns, at the backward channel table's
 ``scale_index[1]`` (``doc/specification.rst``, Clock tree).
+
+Eighth base
+-----------
+
+``make signoff`` at commit 11430e8 timed the eighth base's final layout at 9.615 ns the same way (``make
+eco-b-base-timing``, into ``build/signoff_b_timing``). All 8 checks that it ran passed::
+
+    figures: period_ns=9.615 setup_slack_ns=0.57784 hold_slack_ns=0.11679 timed_endpoints=86313 exceptions=10 excepted_endpoints=172 max_delays_ns=9.615
+
+===============================  =====================  =====================
+Sign-off item                    Worst slack (ns)       Failing endpoints
+===============================  =====================  =====================
+setup, func, ss                  +0.578                 0 (TNS 0)
+setup, func, tt                  +2.329                 0
+setup, func, ff                  +2.973                 0
+hold, func, ss                   +0.530                 0
+hold, func, ff                   +0.117                 0
+hold, shift, ff                  +0.117                 0
+recovery, func, ss               +2.424                 0
+===============================  =====================  =====================
+
+No endpoint fails at 9.615 ns, and none is under the round's 0.15 ns margin, so the failing set by class is empty. The
+worst setup path at the slow corner is ``in_valid`` into the ingress gate's enable (+0.578 ns). The worst
+register-to-register path into a trellis stage, by the clock report of revision B's final layout at 9.615 ns
+(``build/checks_b/clocks/clock_slow.rpt``), is the forward engine's S3 from ``gmsk`` to ``sv_diff`` (+0.378 ns), and
+1,926 trellis paths lie within 1.0 ns of failing there. The ECO session's own timer read +0.578 ns at ss and +0.117 ns
+of hold at ff, as the sign-off did. The port skew is 0.265 ns, at ``u_ingress.in_data_q[47]``
+(``doc/specification.rst``, Clock tree).

@@ -248,3 +248,29 @@ at the slow corner and hold +0.127 ns (``runs/signoff_runs.rst``, record run of 
 ``eco_added_resized_pct`` and ``eco_moved_pct`` goals of that run divided by the sixth base's count, 142,544; with
 nothing changed both were 0 either way, and ``signoff/okara_eq_b.toml`` now divides by the seventh base's 144,857.
 The seventh base has 2,313 more counted instances than the sixth; where they come from was not broken down.
+
+Round 1 on the eighth base
+--------------------------
+
+``make signoff`` at commit 11430e8 ran the same script on the eighth base. The base had no endpoint under the
+round's 0.15 ns margin at 9.615 ns, and the round changed nothing::
+
+    round: base at 9.615 ns
+    round: slow setup wns 0.578 tns 0.000 hold wns 0.531
+    round: fast setup wns 2.973 tns 0.000 hold wns 0.117
+    round: worst slew slack 0.0926, capacitance slack 0.0083
+    round: 0 cells added or resized
+    round: wiring removed from 0 nets
+
+The change report of ``make eco-b-changes`` against the eighth base's final DEF::
+
+    base: 639983 instances, 144189 counted (taps, fill, decap and antenna diodes left out)
+    added or resized 0 of 144189 (0.000 %), limit 3.0 % = 4325: pass
+    moved 0 of 144189 (0.000 %), limit 5.0 % = 7209: pass
+
+Its supply wires (34,140 on ``VGND``, 32,408 on ``VPWR``, none missing or new; fewer than on the seventh base, since
+each via stack down to the rails is one cut wide), both equivalence proofs, scan shift (8 chains, 2,656 shift
+cycles), power ratio (0.83% at 9.615 ns), ``out_*`` check (+0.807 ns setup at ``out_ready``, +0.803 ns hold) and
+hand-off timing check passed (``runs/signoff_runs.rst``, record run of the eighth base). The sign-off's
+``eco_added_resized_pct`` and ``eco_moved_pct`` goals of that run divided by the seventh base's count, 144,857; with
+nothing changed both were 0 either way, and ``signoff/okara_eq_b.toml`` now divides by the eighth base's 144,189.

@@ -267,6 +267,43 @@ later than the backward one's (on the sixth base the backward one was 0.3 ns lat
 reaches its first buffer with 0.546 ns of slew. The spread of the registers' latency is 0.935 ns, against 0.763 ns on
 the sixth base, and the tree stage's hold repair inserted 514 buffers, against 244.
 
+Eighth base: the same tree flow on a new placement
+--------------------------------------------------
+
+The eighth base (record run at commit 11430e8) keeps the tree flow and changes the netlist (the RTL of commit
+b653a1a) and the power grid's via stacks (``route_global_congestion.rst``, run 31), so every cell moved again. The port
+clock step found both gates' port registers within 0.1 ns of the mean after the tree and added no buffer::
+
+    port clocks, round 1: u_clock_reset.u_gate_ingress.u_cell, 58 port registers 0.006 ns before the mean of 3.678 ns
+    port clocks, round 1: u_clock_reset.u_gate_merge.u_cell, 104 port registers -0.110 ns before the mean of 3.678 ns
+    port clocks: 0 clock buffers ahead of unit gates
+
+By the clock report of the record run (final database, sign-off extraction rules, late arrivals with the 5% derate):
+
+==============================================  ==================  ==================
+Slow corner, routed, 5% late derate             Seventh base        Eighth base
+==============================================  ==================  ==================
+``core_clk`` register latency                   3.497-4.432 ns      3.539-3.960 ns
+mean register latency (fast corner spread)      3.998 ns (0.257)    3.835 ns (0.152)
+forward trellis registers                       4.037-4.432 ns      3.818-3.953 ns
+backward trellis registers                      3.519-4.066 ns      3.609-3.882 ns
+ingress / egress port registers' mean, before   0.107 / 0.083 ns    0.147 / -0.065 ns
+the clock's mean
+sign-off port skew, ss                          0.458 ns            0.265 ns
+gate clock input, ingress / merge               1.536 / 2.494 ns    1.441 / 2.216 ns
+worst slew in the tree                          0.546 ns            0.317 ns
+hold buffers by the clock report, fast corner   781                 405
+trellis setup paths within 1.0 ns of failing    113                 54
+route check, setup ss / hold ff                 +1.057 / +0.130 ns  +0.962 / +0.117 ns
+global route overflow, full / last update       0 / 0               0 / 0
+==============================================  ==================  ==================
+
+The register latency spreads over 0.421 ns at the slow corner, against 0.935 ns on the seventh base, and the two
+trellises' means stand 0.064 ns apart, the forward one later. The sign-off's worst port register is
+``u_ingress.in_data_q[47]``, 0.265 ns before the mean at ss (0.145 ns at tt, 0.104 ns at ff), which leaves 235 ps of
+the 0.5 ns bar. The tree stage's hold repair inserted 230 buffers (514 on the seventh base). Nothing in the flow
+changed for this: the new placement gave a shorter and better balanced tree, and why was not traced.
+
 Not done
 --------
 
@@ -281,10 +318,10 @@ Not done
 - The register latency still spreads over 0.85 ns at the slow corner across the whole clock, most of it between the
   two engine branches (forward trellis 3.45 to 3.81 ns, backward 3.74 to 4.11 ns), which the builder does not balance
   against each other more closely.
-- The port clock step moves whole unit branches. Port registers on an engine branch, such as the backward channel
-  table's ``scale_index`` registers, keep the branch's latency: 0.458 ns before the mean at ss on the seventh base,
-  42 ps inside the sign-off's bar.
-- On the seventh base's placement the two engine branches stand about 0.3 ns apart at ss, and the tree needs more
-  hold buffers than the sixth base's (781 against 449 by the clock report at ff).
+- The port clock step moves whole unit branches. Port registers on an engine branch keep the branch's latency: on
+  the seventh base the backward channel table's ``scale_index[1]`` stood 0.458 ns before the mean at ss, 42 ps inside
+  the sign-off's bar. On the eighth base the worst is an ingress port register, 0.265 ns before it.
+- The tree's balance follows placement. The seventh base's engine branches stood about 0.3 ns apart at ss with 781
+  hold buffers by the clock report at ff; the eighth base's stand 0.064 ns apart with 405.
 - ``ring_clk`` has its own tree of 26 cells. Its registers stand where placement put them, and the flow does not hold
   them to the north edge.

@@ -376,3 +376,40 @@ after the full route, 0 after the design repair, 1 after the timing repair (a ho
 y 1,925 um, in the forward trellis region and in a strap's gcell column) and 0 after the last recovery and each added
 update. Detailed routing, the route check and both sign-offs passed (``runs/signoff_runs.rst``, record run of the
 seventh base).
+
+Run 31: single-cut via stacks
+-----------------------------
+
+The mended RTL of commit b653a1a changes the netlist, so every cell moved. Built at 8 threads with the seventh base's
+flow, its global route left 1 edge after the full route and after the design repair, and 0 after the timing repair
+and every later update. The edge is vertical, on met2, at x 2,325.3 to 2,332.2 um, y 607.2 to 614.1 um, in the
+backward trellis region and in a strap's gcell column, with a capacity of 14 tracks::
+
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+    violation type: Vertical congestion
+        comment: capacity:14 usage:14 congestion:1
+
+``make grt-overflow`` failed on it. Detailed routing and the route check passed (+1.094 ns of setup at the slow
+corner, +0.129 ns of hold at the fast corner).
+
+Each via stack from a met1 rail up to a met4 strap had five via1 cuts and four via2 and via3 cuts across the 1.6 um
+strap, so its met2 and met3 pads were as wide as the strap at every row. ``flow/pdn.tcl`` now builds each stack one
+cut wide (``add_pdn_connect -max_columns 1``). On the same netlist:
+
+=====================================  ==================  ==================
+Figure                                 Stacks of 4 to 5    Stacks of 1 cut
+=====================================  ==================  ==================
+met2 capacity (tracks)                 1,196,990           1,221,394
+met3 capacity (tracks)                 884,594             912,500
+met4 capacity (tracks)                 753,224             753,224
+edges over, full route                 1                   0
+edges over, design repair              1                   0
+edges over, last update                0                   0
+tightest area, share of die over 100%  114%, 0.4%          114%, 0.5%
+stage setup estimate at global route   +1.002 ns           +0.803 ns
+route check, setup ss / hold ff        +1.094 / +0.129 ns  +0.962 / +0.117 ns
+=====================================  ==================  ==================
+
+Global placement reads the grid, so the placement changed again (``placed.def`` MD5 86fece28...). On the second
+layout the sign-off's ``ir``, ``slack``, ``clocks``, ``electrical``, ``crossings``, ``sdc`` and ``constrained`` checks
+passed, with a static drop of 0.080% and a port skew of 0.265 ns. This is the eighth base (commit 4c35acb).

@@ -307,3 +307,21 @@ CORRELATION_DIR=build/signoff/okara_eq`` on the record build::
 
 Setup at ss and hold at ff agree within 2.1 ps and 0.2 ps. Revision B's round read +0.670 ns of setup at ss at
 9.615 ns, against sign-off's +0.672 ns (``revb_base_timing.rst``, seventh base).
+
+Eighth base
+-----------
+
+On the eighth base (record run at commit 11430e8) the same comparison, by ``make timing-correlation
+CORRELATION_DIR=build/signoff/okara_eq`` on the record build::
+
+     sign-off      flow    diff  endpoint (max, worst 100 of each side)
+        0.963     0.962   -0.7p  u_clock_reset.u_gate_ingress.u_cell/GATE
+        1.138     1.136   -2.1p  u_engine_fwd.u_trellis.group_term_q[25]$_DFF_P_/D
+    compared 100 endpoints, largest difference 2.1 ps, 0 over 20 ps
+
+     sign-off      flow    diff  endpoint (min, worst 100 of each side)
+        0.117     0.117   -0.2p  u_engine_bwd.u_prefilter.first[1]$_DFF_P_/SCD
+    compared 100 endpoints, largest difference 1.4 ps, 0 over 20 ps
+
+Setup at ss and hold at ff agree within 2.1 ps and 1.4 ps. The hand-off views, timed from the delivered netlist,
+SPEF and constraints, agree with sign-off within 3.5 ps at ss and 4.9 ps at ff (``handoff_views.rst``).
