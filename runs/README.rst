@@ -479,6 +479,35 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - not run
      - 113,784
      - ``handoff_views.rst``
+   * - RTL of commit b653a1a (busy and handshake resets) on the seventh base's flow, trial build
+     - route check (pass); ``make grt-overflow`` FAIL
+     - +1.094 (route check)
+     - 0
+     - +0.129 (route check)
+     - 1 edge after the full route (0 after repair)
+     - 0
+     - 113,923
+     - ``route_global_congestion.rst``, run 31
+   * - the same with single-cut via stacks from the rails to the met4 straps, trial build
+     - route check (pass); sign-off ``ir``, ``slack``, ``clocks``, ``electrical``, ``crossings``, ``sdc``,
+       ``constrained`` pass
+     - +0.962 (route check), +0.963 (sign-off)
+     - 0
+     - +0.117
+     - 0 edges (0 after repair)
+     - 0
+     - 113,923
+     - ``route_global_congestion.rst``, run 31
+   * - eighth base, commit 11430e8: make signoff --record from an empty build folder
+     - whole sign-off: ``okara_eq`` PASS and every project check of both levels passes; the ``okara_eq_b`` run
+       stopped by the out-of-memory guard, then run again alone: PASS; ``make placed-slack`` FAIL (listed)
+     - -2.034 at placement, +0.963 (A), +0.578 at 9.615 ns
+     - 0
+     - +0.117 (func and shift, ff)
+     - 0 edges (0 after repair)
+     - 0
+     - 113,923
+     - ``signoff_runs.rst``, ``placed_timing.rst``, ``route_clock_tree.rst``, ``status_and_reset_tests.rst``
 
 Routed base: partial sign-off
 -----------------------------

@@ -87,10 +87,36 @@ minute on 8 threads for the old recipe. ``make handoff-timing`` took 7 minutes o
 REVISION=b`` ran on the same layout at 9.615 ns, which is revision B's layout on the seventh base since round 1
 changed nothing.
 
+Eighth base
+-----------
+
+The record run of the eighth base (commit 11430e8) built both revisions' views by this recipe and ran ``make
+handoff-timing`` and ``make handoff-timing-b`` after each sign-off run. Revision A::
+
+    capacitance 1614.732 pF delivered, 1614.732 pF sign-off, ratio 1.0000
+    compared 144662 and 144662 nets, 0 over 0.1% or missing: PASS
+    compared 100 endpoints, largest difference 3.5 ps, 0 over 20 ps
+    build/handoff/a/okara_eq_slow.lib: 276 clock-to-output and 8 insertion tables, 0 over 40 and 5 ps or unmatched: PASS
+    handoff timing, revision a: PASS
+
+==============================  ===============  ===============  ===============
+Largest difference (ps)         ss               tt               ff
+==============================  ===============  ===============  ===============
+setup, worst 100                3.5              1.7              4.9
+hold, worst 100                 3.1              0.6              2.1
+==============================  ===============  ===============  ===============
+
+Revision B, whose layout equals revision A's since round 1 changed nothing, gave the same SPEF comparison and
+largest differences of 3.5 and 3.1 ps at ss, 0.7 and 0.6 ps at tt and 2.3 and 2.1 ps at ff (setup and hold) against
+the sign-off of ``okara_eq_b`` at 9.615 ns, with every model arc within its tolerance (``handoff timing, revision b:
+PASS``). That sign-off run was stopped by the out-of-memory guard after the checks that wrote its parasitics and
+timing, and was then run again alone (``signoff_runs.rst``, record run of the eighth base). ``make THREADS=8
+handoff-timing-b`` then ran again on the second run's files and passed with the same figures. Both views give the same ``views_check.txt``: ``core_clk``
+insertion 3.285 to 3.751 ns at ss, clock-to-output 2.635 to 6.571 ns at ss and 0.958 to 2.393 ns at ff.
+
 Not checked
 -----------
 
-- ``make handoff-timing`` of revision B against a sign-off run of ``okara_eq_b``, which was not run.
 - The ``shift`` mode's constraints, which the check does not time.
 - The antenna diodes stay out of ``okara_eq.v``, which is the netlist proved equal to the RTL, so a timer of the
   delivered netlist warns of 450 diode pins not found and leaves out their capacitance.
