@@ -24,14 +24,19 @@ module config_sync (
 
   // core side
   logic       req_core;
+  logic       req_late_q;
   logic       ack_q;
   logic       enable_q;
   logic [2:0] llr_shift_q;
   logic [3:0] rel_cap_q;
   logic       arrive;
 
-  // dirty comes out of reset set, so the whole configuration goes again after either reset
-  sync_cell u_ack_sync (
+  // dirty comes out of reset set, so the whole configuration goes again after either reset. The acknowledge
+  // synchronizer comes out of reset at 1 against a request at 0, so nothing is sent while the ring half is in reset,
+  // and the first request after it waits for the core half's cleared acknowledge.
+  sync_cell #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
     .clk   (ring_clk),
     .rst_n (hs_ring_rst_n),
     .d     (ack_q),
@@ -52,8 +57,7 @@ module config_sync (
     end
   end
 
-  // The held data take no reset. A reset clears the request and acknowledge at different times in the two domains,
-  // and the core may load the held data in between, so they keep the value in flight or the one already sent.
+  // The held data take no reset and change only when a request is sent, with the ring half out of reset.
   always_ff @(posedge ring_clk) begin
     if (launch) begin
       hold_enable_q <= control_enable;
@@ -70,15 +74,20 @@ module config_sync (
     .q     (req_core)
   );
 
-  assign arrive = req_core != ack_q;
-
+  // A ring reset clears the request at once and reaches the core half's reset through a synchronizer of its own, at
+  // most one core edge after the synchronized request. The request waits one more stage before it is taken, so a
+  // request that a reset made is cleared here before the core copy could load the held data.
   always_ff @(posedge core_clk or negedge hs_core_rst_n) begin
     if (!hs_core_rst_n) begin
+      req_late_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
-      ack_q <= req_core;
+      req_late_q <= req_core;
+      ack_q <= req_late_q;
     end
   end
+
+  assign arrive = req_late_q != ack_q;
 
   // the core copy stays disabled after a core reset until the ring has sent the configuration
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -28,6 +28,7 @@ module status_sync (
 
   // ring side
   logic        req_ring;
+  logic        req_late_q;
   logic        ack_q;
   logic [3:0]  busy_q;
   logic [15:0] in_q;
@@ -54,8 +55,12 @@ module status_sync (
     end
   end
 
-  // a new snapshot goes out as soon as the previous one is acknowledged
-  sync_cell u_ack_sync (
+  // A new snapshot goes out as soon as the previous one is acknowledged. The acknowledge synchronizer comes out of
+  // reset at 1 against a request at 0, so nothing is sent while the core half is in reset, and the first request
+  // after it waits for the ring half's cleared acknowledge.
+  sync_cell #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
     .clk   (core_clk),
     .rst_n (hs_core_rst_n),
     .d     (ack_q),
@@ -72,7 +77,7 @@ module status_sync (
     end
   end
 
-  // held data without reset, as in the configuration handshake
+  // held data without reset, changed only when a request is sent, as in the configuration handshake
   always_ff @(posedge core_clk) begin
     if (launch) begin
       hold_busy_q <= st_busy;
@@ -90,17 +95,21 @@ module status_sync (
     .q     (req_ring)
   );
 
-  assign arrive = req_ring != ack_q;
+  // one more stage before a request is taken, as in the configuration handshake, so that a request made by a core
+  // reset is cleared by the ring half's reset before the ring's copies could load the held data
+  assign arrive = req_late_q != ack_q;
 
   always_ff @(posedge ring_clk or negedge hs_ring_rst_n) begin
     if (!hs_ring_rst_n) begin
+      req_late_q <= 1'b0;
       ack_q <= 1'b0;
       busy_q <= '0;
       in_q <= '0;
       out_q <= '0;
       aborted_q <= '0;
     end else begin
-      ack_q <= req_ring;
+      req_late_q <= req_ring;
+      ack_q <= req_late_q;
       if (arrive) begin
         busy_q <= hold_busy_q;
         in_q <= hold_in_q;

@@ -60,7 +60,7 @@ reason = "each domain's synchronized reset, through a two-flop synchronizer into
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_config_sync.hold_*", "u_ring.u_status_sync.hold_*"]
-reason = "held data without reset, sent with each request, stable until the acknowledge returns or a reset clears both halves"
+reason = "held data without reset, loaded only at an edge that sends a request with the sending half out of reset, stable until the acknowledge returns; the receiving half takes a request one stage after its synchronizer, so its own reset drops a request that a reset made"
 
 # structure
 

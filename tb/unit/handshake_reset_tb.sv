@@ -100,7 +100,7 @@ module handshake_reset_tb;
   );
 
   // handshake flops by clock domain
-  wire [67:0] ring_side = {
+  wire [68:0] ring_side = {
     hs_ring_rst_n,
     u_node.u_config_sync.dirty_q,
     u_node.u_config_sync.req_q,
@@ -111,6 +111,7 @@ module handshake_reset_tb;
     u_node.u_config_sync.u_ack_sync.stage2_q,
     u_node.u_status_sync.u_req_sync.stage1_q,
     u_node.u_status_sync.u_req_sync.stage2_q,
+    u_node.u_status_sync.req_late_q,
     u_node.u_status_sync.ack_q,
     u_node.u_status_sync.busy_q,
     u_node.u_status_sync.in_q,
@@ -118,10 +119,11 @@ module handshake_reset_tb;
     u_node.u_status_sync.aborted_q
   };
 
-  wire [66:0] core_side = {
+  wire [67:0] core_side = {
     hs_core_rst_n,
     u_node.u_config_sync.u_req_sync.stage1_q,
     u_node.u_config_sync.u_req_sync.stage2_q,
+    u_node.u_config_sync.req_late_q,
     u_node.u_config_sync.ack_q,
     u_node.u_config_sync.enable_q,
     u_node.u_config_sync.llr_shift_q,
