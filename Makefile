@@ -1,5 +1,7 @@
 THREADS ?= 8
-SIGNOFF_RUN := signoff run signoff/okara_eq.toml -j $(THREADS)
+# sign-off jobs, apart from the flow's threads: revision B's sign-off needs -j 6 to stay inside 48 GB
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_RUN := signoff run signoff/okara_eq.toml -j $(SIGNOFF_JOBS)
 
 .PHONY: ci model cases bench mutants docs lock floorplan-check placed-slack grt-overflow
 
@@ -47,7 +49,7 @@ ci: model cases docs bench unit mutants xcheck equivalence place early floorplan
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed with the figures that it holds, and
 # SIGNOFF_ARGS=--release applies the release bars to both levels.
 SIGNOFF_ARGS ?=
-SIGNOFF_RUN_B := signoff run signoff/okara_eq_b.toml -j $(THREADS)
+SIGNOFF_RUN_B := signoff run signoff/okara_eq_b.toml -j $(SIGNOFF_JOBS)
 OWN_CHECKS := grt-overflow route-check scan-shift xcheck equivalence equivalence-layout power-ratio clock-report out-budget-b \
 	handoff-timing
 OWN_CHECKS_B := eco-b-changes eco-b-grid eco-b-equivalence eco-b-equivalence-base eco-b-scan-shift eco-b-power-ratio \
