@@ -160,7 +160,11 @@ Clock          Revision A             Revision B                      Shift mode
 Each domain has an active-low reset (``core_rst_n``, ``ring_rst_n``), asserted
 asynchronously and released inside the block through a two-flop synchronizer
 of its own domain. The handshake flops of both domains take either reset, the
-other domain's through a synchronizer of their own clock. Each
+other domain's through a synchronizer of their own clock. The held data of the
+configuration and status handshakes change only at an edge that sends a
+request, never while the sending half is in reset, and the receiving half takes
+a request one stage after its synchronizer, so a reset of one domain never
+loads the other domain's copy with a value that was not sent. Each
 reset must be held low for at least 100 ns, two ``ring_clk`` periods, so that
 every synchronizer and handshake flop of both domains sees a clock edge of its
 own domain while in reset. The resets may be released in either order. In the

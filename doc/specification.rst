@@ -596,9 +596,18 @@ its half at once. The other domain's reset, once past that domain's own
 synchronizer, reaches it through a second two-stage synchronizer on its own
 clock, so the clear lands just after a clock edge of its own and never while a
 register of its domain captures a cleared flop. The held
-data of both handshakes have no reset and change only when a request is sent,
-so a load in the other domain while a reset clears the request and acknowledge
-takes the value already sent or the one in flight, whole. When either reset
+data of both handshakes have no reset and are loaded only at an edge that
+sends a request. No request is sent while the sending half is in reset, since
+its acknowledge synchronizer comes out of reset at 1 against a request at 0.
+The receiving half takes a request one stage after its request synchronizer. A
+reset clears the sending half's request at once, and the receiving half's own
+reset follows through the synchronizers above at most one edge after the
+cleared request has passed the request synchronizer, so it clears that stage
+before the receiving copy can load. Across a reset of the sending domain alone
+the receiving copy therefore keeps its value until the resend, or takes a
+request that was sent before the reset, whole. This holds while the two paths
+from a reset port to the receiving half's request and reset synchronizers
+differ by less than one period of the receiving clock. When either reset
 ends, the ring domain sends the whole configuration to the core again, so the
 two copies cannot be left apart. While a domain is in reset its ports accept
 nothing. What each reset clears, and what is seen at the ports, is given in
