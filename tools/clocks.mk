@@ -38,4 +38,15 @@ $(CLOCK_REPORT_DIR)/ports_b.rpt: $(CLOCK_DB) flow/port_timing.tcl $(SDC_FILE) $(
 out-budget-b: $(CLOCK_REPORT_DIR)/ports_b.rpt
 	python3 scripts/check_port_slack.py $< --period $(PERIOD_B) --prefix out_ --count $(EGRESS_PORT_COUNT)
 
+# reset paths into the other domain's synchronizers, with clear arcs timed, on the clock report's slow extraction
+$(CLOCK_REPORT_DIR)/reset_paths.rpt: $(CLOCK_REPORT_DIR)/clock_slow.rpt flow/reset_paths.tcl $(SDC_FILE) $(SRAM_LIBS)
+	$(CLOCK_TIMING_ENV) CORNER=slow MODE=func SPEF_FILE=$(@D)/clock_slow.spef \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/reset_paths.tcl > $@.new 2>&1 \
+	  || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: reset-paths
+reset-paths: $(CLOCK_REPORT_DIR)/reset_paths.rpt
+	python3 scripts/check_reset_paths.py $<
+
 .DEFAULT_GOAL := $(CLOCKS_MK_GOAL)

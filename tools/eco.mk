@@ -93,5 +93,5 @@ eco-b-power-ratio: $(ECO_B_FINAL_DIR)/final.def
 	  POWER_PLUSARGS=+period_ns=$(ECO_B_PERIOD) POWER_WORKLOAD_FROM_PS=25287450 POWER_WORKLOAD_TO_PS=129177525
 
 eco-b-clocks: $(ECO_B_FINAL_DIR)/final.def
-	CORE_PERIOD=$(ECO_B_PERIOD) $(MAKE) --no-print-directory clock-report out-budget-b \
+	CORE_PERIOD=$(ECO_B_PERIOD) $(MAKE) --no-print-directory clock-report out-budget-b reset-paths \
 	  CLOCK_DB=$(ECO_B_FINAL_DIR)/final.odb CLOCK_REPORT_DIR=$(CHECKS_B_DIR)/clocks
