@@ -51,7 +51,7 @@ ci: model cases docs bench unit mutants xcheck equivalence place early floorplan
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN_B := signoff run signoff/okara_eq_b.toml -j $(SIGNOFF_JOBS)
 OWN_CHECKS := grt-overflow route-check scan-shift xcheck equivalence equivalence-layout power-ratio clock-report out-budget-b \
-	handoff-timing
+	reset-paths handoff-timing
 OWN_CHECKS_B := eco-b-changes eco-b-grid eco-b-equivalence eco-b-equivalence-base eco-b-scan-shift eco-b-power-ratio \
 	eco-b-clocks handoff-timing-b
 
