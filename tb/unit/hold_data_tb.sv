@@ -52,6 +52,8 @@ module hold_data_tb;
 
   int          errors = 0;
   int          cases = 0;
+  int          failed_cases = 0;
+  int          errors_before = 0;
   bit          checks_on = 1'b0;
   bit          quiet_window = 1'b0;
   string       phase = "start-up";
@@ -239,6 +241,7 @@ module hold_data_tb;
   // resend.
   task automatic ring_reset_at(input real offset, input logic [31:0] first, input logic [31:0] second);
     logic [7:0] kept;
+    errors_before = errors;
     phase = $sformatf("ring reset %0.2f ns after a ring edge, wires %0.1f / %0.1f ns, CONTROL %08h", offset, node_wire,
                       sync_wire, second);
     write_control(first);
@@ -280,6 +283,7 @@ module hold_data_tb;
     repeat (12) @(negedge ring_clk);
     check_copy("after the resend", RESET_COPY);
     cases++;
+    failed_cases += int'(errors != errors_before);
   endtask
 
   // burst events, one every other core cycle, so that the status snapshots change
@@ -300,6 +304,7 @@ module hold_data_tb;
 
   // core reset alone, offset ns after a rising core edge, with counts in the status snapshot
   task automatic core_reset_at(input real offset);
+    errors_before = errors;
     phase = $sformatf("core reset %0.2f ns after a core edge", offset);
     count_bursts(37);
     repeat (12) @(negedge ring_clk);
@@ -312,6 +317,7 @@ module hold_data_tb;
     repeat (12) @(negedge ring_clk);
     check_copy("after the core reset", RESET_COPY);
     cases++;
+    failed_cases += int'(errors != errors_before);
   endtask
 
   initial begin
@@ -359,7 +365,7 @@ module hold_data_tb;
     if (errors == 0) begin
       $display("TEST PASS hold_data_tb: %0d reset cases", cases);
     end else begin
-      $display("TEST FAIL hold_data_tb: %0d errors in %0d reset cases", errors, cases);
+      $display("TEST FAIL hold_data_tb: %0d errors, %0d of %0d reset cases failed", errors, failed_cases, cases);
       $fatal(1, "hold_data_tb failed");
     end
     $finish;
