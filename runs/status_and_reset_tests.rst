@@ -3,7 +3,8 @@ Ingress status and handshake reset defects
 ==========================================
 
 Three RTL defects were mended in commit b653a1a. Each has a test in the project's testbench that fails on the RTL
-of commit 58e26a8 and passes on the mended RTL. The unit testbenches run under ``make unit``, which ``make ci`` runs
+of commit 58e26a8 and passes on the mended RTL. A fourth, in the handshakes' held data, was mended in commit 74db787
+and is recorded in the last section, with its own results. The unit testbenches run under ``make unit``, which ``make ci`` runs
 after the sign-off's bench.
 
 Busy while a beat is refused
@@ -71,3 +72,47 @@ and only the edge check fails there. The edge property is the mended design's, s
 section Resets. The benches name internal registers, so a renamed flop breaks their build, which ``make unit``
 reports as a failure. The reads after the refused beat is withdrawn pass on the old RTL as well, since ``busy``
 fell with ``in_valid`` there.
+
+Held data across a reset
+========================
+
+After commit b653a1a a ring reset alone could still load the core copy of ``CONTROL`` during the reset. With the
+ring half in reset, ``launch`` in ``config_sync`` was 1 (``dirty_q`` 1, request 0, acknowledge synchronizer 0), so
+the hold registers took ``CONTROL``'s reset value at every ``ring_clk`` edge of the reset. The ring reset clears the
+request at once and reaches the core half's reset through ``u_hs_core_sync``, and the two can pass their
+synchronizers one core edge apart. The core half then took the cleared request as a request and loaded the hold
+registers, in the reported case 30 ps after a ring edge had changed them. ``status_sync`` had the same form in the
+other direction: ``launch`` was 1 while its core half was in reset.
+
+The mend (commit 74db787) has two parts. Each acknowledge synchronizer comes out of reset at 1 against a request at
+0, so nothing is sent while the sending half is in reset. Each receiving half takes a request one stage after its
+request synchronizer, so a cleared request that passes its synchronizer one edge before the receiving half's reset
+is cleared by that reset before any load. The second part rests on the two reset paths reaching the receiving
+synchronizers less than one receiving period apart, which ``make reset-paths`` checks on the layout.
+
+``hold_data_tb`` wires ``clock_reset`` and ``ring_node`` as in the block and gives the ring reset two wire delays,
+0.2 ns to the ring node and 1.5 ns to the reset synchronizers (and the other way round, and none). It checks that the
+held data of both handshakes change only at an edge that sends a request with the sending half out of reset, and
+that from a ring reset with no write in flight until the resend the core half takes no request and the core copy
+keeps its value. The ring reset falls at 59 moments, among them the reported one (0.8 ns before a core edge, the next
+ring edge 19.97 ns after it), and the core reset at 10.
+
+=============================================  ==============================================================
+RTL                                            ``hold_data_tb``
+=============================================  ==============================================================
+commit 6b44fc5, before the mend                FAIL, 69 of 69 cases: held data changed in reset in all 69
+                                               (59 configuration, 10 status); the core half took the cleared
+                                               request in 7 ring reset cases and the core copy changed during
+                                               the reset in 5
+acknowledge synchronizers at 1 alone           FAIL, 7 of 69 cases: the core half took the cleared request
+                                               (the copy kept its value, since the hold registers no longer
+                                               changed)
+commit 74db787, both parts                     PASS, 69 cases
+=============================================  ==============================================================
+
+``config_sync_tb``, ``handshake_reset_tb`` (which now also watches the new stage flops) and the other unit
+benches pass on the mended RTL: ``make unit`` passes 19 of 19 runs. The sign-off's bench passes (16 of 16 items).
+
+Zero-delay simulation shows neither a capture inside a setup window nor a mixed load of the hold registers when a
+reset falls at the edge that sends a request. The bench shows what the mend prevents in such a case: the receiving
+half never takes the request that the reset made, so it never loads data that the reset may have disturbed.
