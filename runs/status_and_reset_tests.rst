@@ -81,7 +81,8 @@ ring half in reset, ``launch`` in ``config_sync`` was 1 (``dirty_q`` 1, request 
 the hold registers took ``CONTROL``'s reset value at every ``ring_clk`` edge of the reset. The ring reset clears the
 request at once and reaches the core half's reset through ``u_hs_core_sync``, and the two can pass their
 synchronizers one core edge apart. The core half then took the cleared request as a request and loaded the hold
-registers, in the reported case 30 ps after a ring edge had changed them. ``status_sync`` had the same form in the
+registers, with the fall 0.8 ns before a core edge and the next ring edge 19.97 ns after it, 30 ps after that
+ring edge had changed them. ``status_sync`` had the same form in the
 other direction: ``launch`` was 1 while its core half was in reset.
 
 The mend (commit 74db787) has two parts. Each acknowledge synchronizer comes out of reset at 1 against a request at
@@ -94,8 +95,7 @@ synchronizers less than one receiving period apart, which ``make reset-paths`` c
 0.2 ns to the ring node and 1.5 ns to the reset synchronizers (and the other way round, and none). It checks that the
 held data of both handshakes change only at an edge that sends a request with the sending half out of reset, and
 that from a ring reset with no write in flight until the resend the core half takes no request and the core copy
-keeps its value. The ring reset falls at 59 moments, among them the reported one (0.8 ns before a core edge, the next
-ring edge 19.97 ns after it), and the core reset at 10.
+keeps its value. The ring reset falls at 59 moments, among them the one above, and the core reset at 10.
 
 =============================================  ==============================================================
 RTL                                            ``hold_data_tb``
