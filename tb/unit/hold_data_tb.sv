@@ -329,7 +329,7 @@ module hold_data_tb;
     checks_on = 1'b1;
     check_copy("after start-up", RESET_COPY);
 
-    // the reported case: the cleared request reaches its synchronizer 0.2 ns after the fall, the ring's synchronized
+    // the case of the mend: the cleared request reaches its synchronizer 0.2 ns after the fall, the ring's synchronized
     // reset 1.5 ns after it, and the fall comes 0.8 ns before a core edge, with the next ring edge 19.97 ns after
     // that core edge; then the same with the ring edge 10 ns before the loading edge, and enable 0 before the reset
     node_wire = 0.2;
