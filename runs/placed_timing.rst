@@ -399,6 +399,37 @@ ingress        +2.217               +1.854
 
 The traceback now stands 0.273 ns over revision B's 0.485 ns stage budget; trellis S2 has the least margin, 0.249 ns.
 
+Ninth base
+----------
+
+The ninth base is the RTL of commit 74db787, whose handshakes load their held data only when a request is sent
+(``runs/status_and_reset_tests.rst``), on the eighth base's flow. Synthesis gave 113,962 cells (the eighth base's
+netlist had 113,923), and the forward channel table 4,999 cells, where the eighth base had 5,103. The placed timing
+report of the record run's build (commit d03b543, ``placed.def`` MD5 577ac310...), from ``flow/placed_timing.tcl``
+on four threads as ``make placed-slack`` runs it, passes::
+
+    placed setup WNS at the slow corner: 0.000 ns
+    placed slack: met
+
+The worst placed path is ``u_engine_bwd.u_channel_table.rotate_sum[12]`` at +0.310 ns. The eighth base's miss on the
+forward table's difference path is gone, and ``signoff/pending`` no longer lists it. The stage figures, by the same
+report:
+
+=============  ===================  ===================
+Stage          Eighth base slack    Ninth base slack
+=============  ===================  ===================
+trellis S0     +1.305               +1.357
+trellis S1     +0.865               +0.950
+trellis S2     +0.734               +0.894
+trellis S3     +0.749               +0.878
+prefilter      +0.878               +1.084
+traceback      +0.758               +0.625
+merge          +0.999               +1.236
+ingress        +1.854               +2.048
+=============  ===================  ===================
+
+Each stage holds revision B's 0.485 ns budget; the traceback has the least margin over it, 0.140 ns.
+
 Still open
 ----------
 
@@ -406,7 +437,7 @@ Still open
   the revision B budget is S3's, 0.261 ns; on the seventh base the traceback was 18 ps under that budget at
   placement, and on the eighth base S2 has the least margin, 0.249 ns.
 - Synthesis results move with any change to the netlist: on the eighth base the forward channel table's difference
-  path misses at placement by 2.034 ns, and ``signoff/pending`` lists it.
+  path missed at placement by 2.034 ns, and on the ninth base, with 104 fewer cells in that table, it does not.
 - Synthesis still misses its 8.5 ns aim by 0.74 ns by its own estimate, on the path from ``gmsk_q`` to ``sv_diff``.
 - The clock tree stage legalizes cells again. Unless it runs ``flow/region_members.tcl`` first, it moves cells out of
   the regions as described above.
