@@ -27,6 +27,18 @@ are no longer drawn. Excerpt of the record run's report::
     note: survivor 23 (all): rtl/clock_gate.sv:8: u_clock_reset.u_gate_ingress.en stuck at 1 at pin GATE of u_clock_reset.u_gate_ingress.u_cell
     note: survivor 90 (control): rtl/config_sync.sv:58: u_ring.u_config_sync.launch stuck at 1 as the condition of 'if (launch) begin', in the logic of u_ring.u_config_sync.hold_rel_cap_q
 
+The RTL of commit 74db787 (ninth base), whose handshakes load their held data only when a request is sent, keeps
+the draw's four survivors: the sign-off run of the ninth base's record run (commit d03b543) names 2, 15 and 23 over
+all modules and 90 in control logic, with 90 now at ``rtl/config_sync.sv:62``::
+
+    PASS  mutants      2 of 2 items passed, 3239 s
+    note: survivor 90 (control): rtl/config_sync.sv:62: u_ring.u_config_sync.launch stuck at 1 as the condition of 'if (launch) begin', in the logic of u_ring.u_config_sync.hold_rel_cap_q
+
+The unit bench ``hold_data_tb`` fails on mutant 90. With ``hold_rel_cap_q`` loaded at every ``ring_clk`` edge in a
+copy of the RTL, it failed 59 of its 69 cases, where held data changed at an edge that sent no request. The sign-off's
+mutant check runs only the top-level bench, on a flattened netlist in which no bench can name the hold registers, so
+90 still counts as a survivor there.
+
 The arguments below were written for the earlier draw's numbers, which the table gives.
 
 The sign-off runs of the second and third bases (the release run at commit 7fb93e8 and the record run at commit
@@ -109,9 +121,11 @@ request toggles, and the ring takes them two to three ring cycles later. With mu
 following the core until that edge, so a read of ``BURSTS_ABORTED`` can show an abort up to about 15 core cycles
 sooner. Either value is a count that the core held within the crossing time, and the interface specification bounds
 only how late a change reaches the ring registers, so no read can be wrong. In the other direction the core loads the
-held configuration at its third ``core_clk`` edge after the request toggles, at most 30 ns later, while the mutant's
-holding register can first differ at the next ``ring_clk`` edge, 50 ns after the toggle. The core copy is therefore
-the same in every cycle, as long as three core periods are shorter than one ring period. All three mutants break the
+held configuration at its fourth ``core_clk`` edge after the request toggles (its third before commit 74db787), at
+most 40 ns later, while the mutant's holding register can first differ at the next ``ring_clk`` edge, 50 ns after the
+toggle. The core copy is therefore the same in every cycle, as long as four core periods are shorter than one ring
+period. Across a ring reset the mended core half takes no request that the reset made, so the mutant's reloads during
+the reset reach no copy either. All three mutants break the
 rule that held data stays stable while the other domain samples it, which matters to a flop that goes metastable or to
 bits skewed across the capture edge. Zero-delay simulation cannot show this, and the mutant check simulates a
 flattened netlist in which no bench can name these registers.

@@ -304,6 +304,33 @@ trellises' means stand 0.064 ns apart, the forward one later. The sign-off's wor
 the 0.5 ns bar. The tree stage's hold repair inserted 230 buffers (514 on the seventh base). Nothing in the flow
 changed for this: the new placement gave a shorter and better balanced tree, and why was not traced.
 
+Ninth base
+----------
+
+The ninth base (RTL of commit 74db787, record run at commit d03b543) runs the same tree steps on its own placement.
+By the clock report of its record run:
+
+==============================================  ==================  ==================
+Slow corner, routed, 5% late derate             Eighth base         Ninth base
+==============================================  ==================  ==================
+``core_clk`` register latency                   3.539-3.960 ns      3.506-4.219 ns
+mean register latency (fast corner spread)      3.835 ns (0.152)    3.940 ns (0.230)
+forward trellis registers                       3.818-3.953 ns      3.623-3.970 ns
+backward trellis registers                      3.609-3.882 ns      3.983-4.219 ns
+ingress / egress port registers' mean, before   0.147 / -0.065 ns   0.075 / -0.072 ns
+the clock's mean
+sign-off port skew, ss                          0.265 ns            0.159 ns
+gate clock input, ingress / merge               1.441 / 2.216 ns    1.574 / 1.957 ns
+hold buffers by the clock report, fast corner   405                 544
+route check, setup ss / hold ff                 +0.962 / +0.117 ns  +1.091 / +0.109 ns
+global route overflow, full / last update       0 / 0               0 / 0
+==============================================  ==================  ==================
+
+The register latency spreads over 0.712 ns at the slow corner, and the two trellises' means stand 0.28 ns apart, the
+backward one later, where the eighth base's stood 0.064 ns apart. The sign-off's worst port register is
+``u_engine_bwd.u_channel_table.tab_hr[10]``, 0.159 ns after the mean at ss, which leaves 341 ps of the 0.5 ns bar.
+Nothing in the tree steps changed; the balance follows the placement, as on the bases before.
+
 Not done
 --------
 
@@ -322,6 +349,7 @@ Not done
   the seventh base the backward channel table's ``scale_index[1]`` stood 0.458 ns before the mean at ss, 42 ps inside
   the sign-off's bar. On the eighth base the worst is an ingress port register, 0.265 ns before it.
 - The tree's balance follows placement. The seventh base's engine branches stood about 0.3 ns apart at ss with 781
-  hold buffers by the clock report at ff; the eighth base's stand 0.064 ns apart with 405.
+  hold buffers by the clock report at ff, the eighth base's 0.064 ns apart with 405, and the ninth base's 0.28 ns
+  apart with 544.
 - ``ring_clk`` has its own tree of 26 cells. Its registers stand where placement put them, and the flow does not hold
   them to the north edge.
