@@ -60,22 +60,24 @@ an input, and with the clock source latency set to zero. Every model is
 written with only its own corner loaded. The recipe then fails unless every
 output's clock-to-output and each clock's insertion delay fall from the slow
 model through the typical one to the fast one. In ``build/handoff/a`` of the
-eighth base the output arcs span 2.635 to 6.571 ns at ss, 1.434 to 3.609 ns at
-tt and 0.958 to 2.393 ns at ff. Every corner's model uses the SRAMs' typical view (see
-`SRAM estimates`_). The router's timer writes the models, and it reads the
-longest output nets (``ring_out_data``) up to 30 ps slower than OpenROAD's at
-the slow corner. Those arcs come out up to 30 ps late, which is pessimistic for
-setup at the chip and optimistic for hold.
+ninth base (record run at commit d03b543) the output arcs span 2.975 to
+6.197 ns at ss, 1.636 to 3.430 ns at tt and 1.098 to 2.257 ns at ff. Every
+corner's model uses the SRAMs' typical view (see `SRAM estimates`_). The
+router's timer writes the models, and on the ninth base it reads the longest
+output nets (``ring_out_data``) up to 34 ps slower than OpenROAD's at the slow
+corner. Those arcs come out up to 34 ps late, which is pessimistic for setup
+at the chip and optimistic for hold.
 
 Each port budget of the constraints counts from the clock arrival at a
 reference register near the mean of all registers. The resolved files are
 written with all three corners' SPEF loaded and name the register nearest the
 mean at all three, where sign-off takes the nearest at each corner. Port slacks
 timed with the delivered files can therefore differ from sign-off's, by up to
-11 ps on the seventh base and 4.9 ps on the eighth. The netlist ``okara_eq.v``
-leaves out the antenna diodes (338 on the eighth base), whose pins the SPEF names, so a timer reports those pins as not
-found and leaves out their capacitance (up to 5 ps of slack on the seventh
-base).
+11 ps on the seventh base, 4.9 ps on the eighth and 5.3 ps on the ninth. The
+netlist ``okara_eq.v`` leaves out the antenna diodes (324 on the ninth base,
+338 on the eighth), whose pins the SPEF names, so a timer reports those pins
+as not found and leaves out their capacitance (up to 5 ps of slack on the
+seventh base).
 
 ``make handoff-timing`` checks the views after the sign-off run of the same
 layout (``make handoff-timing REVISION=b``, or ``make handoff-timing-b``, for
@@ -99,23 +101,23 @@ two differences above. The clock-to-output tolerance holds the router's timer
 on the ring outputs. Any file or report that is missing or not read fails the
 check.
 
-The sizes of revision A in ``build/handoff/a`` are:
+The sizes of revision A in ``build/handoff/a`` of the ninth base are:
 
 ==========================  ============
 File                        Bytes
 ==========================  ============
-``okara_eq.gds``            235,446,930
-``okara_eq.lef``            74,284
-``okara_eq.v``              31,407,452
-``okara_eq_power.v``        92,217,336
-``okara_eq_slow.lib``       324,666
-``okara_eq_typical.lib``    348,376
-``okara_eq_fast.lib``       356,351
-``okara_eq_slow.spef``      207,461,751
-``okara_eq_typical.spef``   205,016,074
-``okara_eq_fast.spef``      203,003,477
-``okara_eq_func.sdc``       67,771
-``okara_eq_shift.sdc``      73,069
+``okara_eq.gds``            237,320,426
+``okara_eq.lef``            74,027
+``okara_eq.v``              31,417,672
+``okara_eq_power.v``        91,977,678
+``okara_eq_slow.lib``       324,561
+``okara_eq_typical.lib``    366,341
+``okara_eq_fast.lib``       379,118
+``okara_eq_slow.spef``      208,594,787
+``okara_eq_typical.spef``   206,094,228
+``okara_eq_fast.spef``      204,019,052
+``okara_eq_func.sdc``       67,951
+``okara_eq_shift.sdc``      73,409
 ==========================  ============
 
 
@@ -180,14 +182,14 @@ much against the chip's own registers that exchange data with it.
 ================  ===============  ==================  ===============
 Arc (ns)          ss (``slow``)    tt (``typical``)    ff (``fast``)
 ================  ===============  ==================  ===============
-``core_clk`` min  3.285            1.848               1.247
-``core_clk`` max  3.751            2.087               1.402
-``ring_clk`` min  0.882            0.519               0.365
-``ring_clk`` max  0.945            0.555               0.389
+``core_clk`` min  3.014            1.715               1.166
+``core_clk`` max  3.804            2.109               1.421
+``ring_clk`` min  1.261            0.727               0.495
+``ring_clk`` max  1.292            0.746               0.525
 ================  ===============  ==================  ===============
 
-These are the figures of ``build/handoff/a/views_check.txt`` of the eighth
-base (record run at commit 11430e8). The views of revision B
+These are the figures of ``build/handoff/a/views_check.txt`` of the ninth
+base (record run at commit d03b543). The views of revision B
 (``build/handoff/b/views_check.txt``) give the same figures, because ECO round 1
 changed no cell on the eighth base.
 
@@ -218,10 +220,10 @@ and stitched by location, with a lockup latch where a chain changes clock. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In ``shift``, ``scan_en``
 and ``test_mode`` are 1 and both clocks run from the tester at 20 MHz. The
 SRAMs are not in the chains. The scan shift simulation of the routed netlist in
-the record run of the eighth base (*Whole sign-off runs*) flushed all 8
-chains in 2,656 shift cycles. In functional operation ``scan_en`` and ``test_mode``
-must be held at 0. The chip's test controller can drive the 16 scan pins of
-both instances in parallel or chain them.
+the record run of the ninth base (commit d03b543, *Whole sign-off runs*)
+flushed all 8 chains in 2,656 shift cycles. In functional operation
+``scan_en`` and ``test_mode`` must be held at 0. The chip's test controller can
+drive the 16 scan pins of both instances in parallel or chain them.
 
 The ``func`` constraints take the setup checks from the scan inputs out with a
 false path, because each scan input reaches only SCD pins, which the flops

@@ -827,8 +827,8 @@ Clock tree
 edge, at x = 2,106 um and x = 2,122 um. Each clock has a tree of its own, and
 no cell is shared between them. The figures in this section are late
 arrivals of the rising clock edge with the 5% late derate, from the project's
-clock report (``make clock-report``, ``flow/clock_report.tcl``) on the eighth
-base's final layout (record run at commit 11430e8), extracted with the
+clock report (``make clock-report``, ``flow/clock_report.tcl``) on the ninth
+base's final layout (record run at commit d03b543), extracted with the
 sign-off's rules.
 *Clock structure of the frozen base* describes the first base. Figures on
 an SRAM clock pin or an SRAM path are estimates, because the macros have a
@@ -837,18 +837,19 @@ typical view only.
 Root and trunk
 --------------
 
-The root of ``core_clk`` is a ``buf_12`` at the pin. The trunk, the buffers and
-inverters that the tree builder made from the pin to the unit gates and the
-ungated sinks, takes the clock south to the middle of the die. The port clock
-step can put ``clkbuf_2`` cells ahead of the ingress and merge gates (see
-Insertion delay), and on the eighth base it put none. The ungated sinks, about 120
-pins, are the reset and handshake synchronizers of ``u_clock_reset`` and the
-core half of the ring node's synchronizers, and the trunk delays them to the
-latency of the gated registers.
+The root of ``core_clk`` is an ``inv_16`` at the pin. The trunk, the buffers
+and inverters that the tree builder made from the pin to the unit gates and
+the ungated sinks, takes the clock south to the middle of the die. The port
+clock step can put ``clkbuf_2`` cells ahead of the ingress and merge gates (see
+Insertion delay). On the ninth base it put two ahead of the ingress gate, and
+on the eighth base none. The ungated sinks, about 120 pins, are the reset and
+handshake synchronizers of ``u_clock_reset`` and the core half of the ring
+node's synchronizers, and the trunk delays them to the latency of the gated
+registers.
 
 ``ring_clk`` has a tree of its own from its pin, with no gate. It reaches
-the 228 ring-domain registers at 1.198 to 1.266 ns at the slow corner, about
-2.6 ns ahead of ``core_clk``. The tree builder places each clock's root where
+the 229 ring-domain registers at 1.441 to 1.468 ns at the slow corner, about
+2.5 ns ahead of ``core_clk``. The tree builder places each clock's root where
 it balances the tree best, which for ``ring_clk`` was among the ring
 registers, 650 um from the pin. The flow moves every clock port's root cell
 back beside its pin after the tree, so that the port drives a short wire.
@@ -877,18 +878,19 @@ burst store SRAMs on the west edge, with 0.6 to 1.1 ns more insertion delay
 ==========  ===============  ==================  ======  ==============  ==============
 Gate        Cell             Origin (um)         Sinks   CLK, GCLK ss    CLK, GCLK ff
 ==========  ===============  ==================  ======  ==============  ==============
-forward     ``sdlclkp_4``    2,119, 1,183        9,650   0.988, 1.320    0.363, 0.463
-backward    ``sdlclkp_4``    2,112, 1,172        9,650   0.783, 1.140    0.290, 0.403
-ingress     ``sdlclkp_4``    2,102, 1,170        236     1.441, 1.867    0.526, 0.665
-merge       ``sdlclkp_4``    2,512, 1,186        876     2.216, 2.697    0.807, 0.950
+forward     ``sdlclkp_4``    2,198, 1,167        9,650   0.731, 1.146    0.274, 0.411
+backward    ``sdlclkp_4``    2,197, 1,156        9,650   0.756, 1.291    0.285, 0.455
+ingress     ``sdlclkp_4``    2,197, 1,148        236     1.574, 1.952    0.579, 0.696
+merge       ``sdlclkp_4``    2,427, 1,191        876     1.957, 2.678    0.717, 0.958
 ==========  ===============  ==================  ======  ==============  ==============
 
 Sinks counts the register and SRAM clock pins below each gate. Because the
-gates sit near the root, their enables are captured 1.6 to 3.1 ns at the slow
+gates sit near the root, their enables are captured 2.0 to 3.2 ns at the slow
 corner before the registers that launch them. That is the price of gating high
-in the tree for the idle limit. The gates' own setup checks keep 0.96 to
-2.25 ns of slack, and the least, from ``in_valid`` to the ingress gate, is the
-worst setup slack of revision A.
+in the tree for the idle limit. In the sign-off's timing at the slow corner the
+gates' own setup checks keep 1.56 to 2.13 ns of slack, the least from
+``in_valid`` to the ingress gate. The worst setup slack of revision A, 1.09 ns,
+is on the path from ``out_ready`` to the egress data registers.
 
 Branches
 --------
@@ -905,10 +907,11 @@ long branches are enlarged after the tree.
 SRAM clock pins hang below their unit's gate. Port 0 of the burst store runs on
 the ingress branch and port 1 on the reading engine's branch, the survivor
 SRAMs on their engine's branch and the LLR store on the merge branch. No step
-of the flow balances the SRAM clock pins on their own. On the eighth base each
-read port's clock pin lands between 0.24 ns before and 0.12 ns after the mean
-of the registers that capture its read data (0.32 ns before and 0.10 ns after
-on the seventh base, 0.23 ns before and 0.13 ns after on the sixth).
+of the flow balances the SRAM clock pins on their own. On the ninth base each
+read port's clock pin lands between 0.235 ns before and 0.262 ns after the mean
+of the registers that capture its read data (0.24 ns before and 0.12 ns after
+on the eighth base, 0.32 ns before and 0.10 ns after on the seventh, 0.23 ns
+before and 0.13 ns after on the sixth).
 
 The ingress port registers hang on the ingress branch and the ring port
 registers on ``ring_clk``. The egress registers hang on the merge branch with
@@ -922,27 +925,28 @@ Insertion delay
 =============================  ======  =====================  =====================
 Sinks                          Pins    ss, min to max (ns)    ff, min to max (ns)
 =============================  ======  =====================  =====================
-``core_clk`` registers         20,504  3.539 to 3.960         1.315 to 1.467
-forward trellis registers      6,894   3.818 to 3.953         1.425 to 1.467
-backward trellis registers     6,894   3.609 to 3.882         1.350 to 1.448
-SRAM clock pins                26      3.524 to 4.033         1.315 to 1.457
-ingress port registers         58      3.577 to 3.791         1.323 to 1.393
-egress port registers          104     3.879 to 3.914         1.407 to 1.418
-``ring_clk`` registers         228     1.198 to 1.266         0.475 to 0.499
-ring port registers            18      1.258 to 1.266         0.495 to 0.499
+``core_clk`` registers         20,505  3.506 to 4.219         1.320 to 1.550
+forward trellis registers      6,894   3.623 to 3.970         1.329 to 1.463
+backward trellis registers     6,894   3.983 to 4.219         1.467 to 1.550
+SRAM clock pins                26      3.374 to 4.223         1.278 to 1.547
+ingress port registers         58      3.860 to 3.878         1.409 to 1.433
+egress port registers          104     3.986 to 4.038         1.412 to 1.436
+``ring_clk`` registers         229     1.441 to 1.468         0.559 to 0.580
+ring port registers            18      1.444 to 1.455         0.574 to 0.579
 =============================  ======  =====================  =====================
 
-The mean ``core_clk`` register latency is 3.835 ns at the slow corner and
-1.423 ns at the fast corner. The spread between registers is 0.421 ns and
-0.152 ns. Inside each trellis it is 0.14 ns (forward) and 0.27 ns (backward)
+The mean ``core_clk`` register latency is 3.940 ns at the slow corner and
+1.451 ns at the fast corner. The spread between registers is 0.712 ns and
+0.230 ns. Inside each trellis it is 0.35 ns (forward) and 0.24 ns (backward)
 at the slow corner, and the two engine branches' trellis registers are
-0.06 ns apart on average, the forward one later. On the seventh base the
-spread was 0.935 ns with the forward branch 0.30 ns later, on the sixth
-0.763 ns with the backward branch 0.29 ns later, on the fifth, with the
-gates moved by the builder, 1.032 ns, on the fourth 0.694 ns, on the third
-0.850 ns, and on the second base, built with the regions in place, 1.300 ns.
-The worst slew in the tree is 0.317 ns at the slow corner, on the forward
-gate's output net, and 0.165 ns at a register clock pin.
+0.28 ns apart on average, the backward one later. On the eighth base the
+spread was 0.421 ns with the forward branch 0.06 ns later, on the seventh
+0.935 ns with the forward branch 0.30 ns later, on the sixth 0.763 ns with
+the backward branch 0.29 ns later, on the fifth, with the gates moved by the
+builder, 1.032 ns, on the fourth 0.694 ns, on the third 0.850 ns, and on the
+second base, built with the regions in place, 1.300 ns. The worst slew in the
+tree is 0.523 ns at the slow corner, on the merge gate's output net, and
+0.165 ns at a register clock pin.
 
 The ingress and merge gates' branches are short against the engines', and
 routing lengthens the engines' branches more than the tree stage's estimate
@@ -954,8 +958,12 @@ port registers at the clock's mean arrival). On the seventh base the ingress
 gate got two and the merge gate one, which took the ingress port registers'
 mean from 0.44 to 0.11 ns before the clock's mean at the slow corner. On the
 eighth base the step's estimate put them 0.006 ns before it, so it added
-none, and after routing they stand 0.15 ns before it (*Clock tree: gate
-placement and slew aim*, seventh and eighth bases).
+none, and after routing they stood 0.15 ns before it. On the ninth base the
+step found 10 of the 58 ingress port registers, and its estimate put them
+0.317 ns before the mean. The ingress gate got two, after which the estimate
+put them 0.025 ns after it, and the merge gate got none. After routing the 58
+stand 0.075 ns before the mean (*Clock tree: gate placement and slew aim*,
+seventh to ninth bases).
 
 Skew budget
 -----------
@@ -968,22 +976,24 @@ delay on the parts of the two clock paths that are not shared, and the common
 part is given back as reconvergence pessimism.
 
 The trellis stage budget (see Trellis hardware) allows 0.1 ns of clock OCV
-and no latency difference. On the eighth base's worst register-to-register
-setup path by the clock report (``u_engine_fwd.u_trellis.gmsk_q`` to
-``sv_diff``, +0.763 ns) the capture clock arrives 0.017 ns before the launch
-clock, and the derates take their share of the clock paths that the two do
-not share. Both come out of the 0.4 ns setup margin that revision A's
+and no latency difference. On the ninth base's worst register-to-register
+setup path by the clock report (``u_engine_bwd.u_trellis.s1_survivor_q`` to
+``s2_magnitude_q``, +1.110 ns) the capture clock arrives 0.011 ns before the
+launch clock, and the derates take their share of the clock paths that the two
+do not share. Both come out of the 0.4 ns setup margin that revision A's
 timing repair keeps.
 
 Port budgets count from the mean clock arrival at the port registers (see
 Clocks), so the latency of the port branches uses none of the 3.8, 4.8 and
 22 ns budgets. Only a port register's distance from that mean does, and the
 sign-off's clocks check bounds it at 0.5 ns in a design with SRAMs. On the
-eighth base the egress registers' mean stands 0.07 ns after the clock's mean
-and the ingress registers' 0.15 ns before it (0.11 ns on the seventh base).
-The sign-off's worst port register is ``u_ingress.in_data_q[47]``, 0.265 ns
-before the mean at the slow corner (on the seventh base the backward channel
-table's ``scale_index[1]``, 0.458 ns).
+ninth base the egress registers' mean stands 0.072 ns after the clock's mean
+and the ingress registers' 0.075 ns before it (0.07 ns after and 0.15 ns
+before on the eighth base, and the ingress registers' 0.11 ns before on the
+seventh). The sign-off's worst port register is the backward channel table's
+``tab_hr[10]``, 0.159 ns after the mean at the slow corner (on the eighth base
+``u_ingress.in_data_q[47]``, 0.265 ns before it, and on the seventh the
+backward channel table's ``scale_index[1]``, 0.458 ns).
 
 Hold is checked with 0.05 ns of uncertainty, and a path whose capture clock
 arrives after its launch clock gives up that difference in full. The timing
@@ -995,13 +1005,14 @@ Skew on purpose
 No skew is used on purpose. The flow sets no clock latency on a pin and has no
 useful-skew step, and the builder's skew aim of 0.3 ns bounds what it may
 spend on data paths. The builder reports that it found nothing to gain by skew
-on purpose. On the eighth base 54 trellis paths lie within 1.0 ns of failing
-at the slow corner, and the latency difference helps 8 of them; on the seventh
-base it helped 18 of 113, on the sixth it worked against all 5 that lay there,
-and on the fourth base it helped 146 of 541. At the fast corner the spread is,
-by the clock report's estimate, what forces 119 of the 405 hold buffers (364
-of 781 on the seventh base, 153 of 449 on the sixth, 107 of 403 on the fourth,
-246 of 476 on the third, 527 of 936 on the second). *Clock structure of the
+on purpose. On the ninth base no trellis path lies within 1.0 ns of failing
+at the slow corner, and the worst keeps 1.110 ns. Of those that lay within it,
+the latency difference helped 8 of 54 on the eighth base and 18 of 113 on the
+seventh, worked against all 5 on the sixth, and helped 146 of 541 on the
+fourth. At the fast corner the spread is, by the clock report's estimate, what
+forces 223 of the 544 hold buffers (119 of 405 on the eighth base, 364 of 781
+on the seventh, 153 of 449 on the sixth, 107 of 403 on the fourth, 246 of 476
+on the third, 527 of 936 on the second). *Clock structure of the
 frozen base* has the analysis by unit and stage for the first base.
 
 The clock tree topology is frozen with revision A's layout, and revision B
@@ -1052,8 +1063,9 @@ fill cells, decap cells and antenna diodes, because those carry no logic and
 the fill is placed again in every round. Clock tree cells, clock gates and the
 13 SRAMs are counted, since each is an instance of the netlist. An instance is
 added if its name is new, resized if its cell changed, and moved if its place
-or orientation changed. The eighth base holds 144,189 counted instances, so a
-round may add or resize at most 4,325 and move at most 7,209 (both rounded
-down); the seventh base held 144,857, the sixth 142,544, the fourth 143,258,
-the third 142,812, the second 147,014 and the first 144,529. The same count stands in the revision B
-sign-off goals on the frozen figures.
+or orientation changed. The ninth base holds 143,224 counted instances, so a
+round may add or resize at most 4,296 and move at most 7,161 (both rounded
+down). The eighth base held 144,189, the seventh 144,857, the sixth 142,544,
+the fourth 143,258, the third 142,812, the second 147,014 and the first
+144,529. The same count stands in the revision B sign-off goals on the frozen
+figures.
