@@ -89,16 +89,16 @@ name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell meets; the constraints' 0.75 ns limit holds there instead"
 
 # ECO budget
-# The eighth base holds 144,189 counted instances: every instance of the final DEF of revision A except taps, fill,
+# The ninth base holds 143,224 counted instances: every instance of the final DEF of revision A except taps, fill,
 # decap and antenna diodes, with the clock tree and the 13 SRAMs included. Added or resized cells may reach 3% of that
 # count and moved cells 5%.
 
 [[goal]]
 figure = "eco_added_resized_pct"
-value = "100.0 * (cells_added + cells_resized) / 144189"
+value = "100.0 * (cells_added + cells_resized) / 143224"
 max = 3.0
 
 [[goal]]
 figure = "eco_moved_pct"
-value = "100.0 * cells_moved / 144189"
+value = "100.0 * cells_moved / 143224"
 max = 5.0
