@@ -325,3 +325,24 @@ CORRELATION_DIR=build/signoff/okara_eq`` on the record build::
 
 Setup at ss and hold at ff agree within 2.1 ps and 1.4 ps. The hand-off views, timed from the delivered netlist,
 SPEF and constraints, agree with sign-off within 3.5 ps at ss and 4.9 ps at ff (``handoff_views.rst``).
+
+Ninth base
+----------
+
+On the ninth base (record run at commit d03b543) the same comparison, by the two ``scripts/compare_timing.py`` commands
+of ``make timing-correlation`` run directly on the record build with the sign-off's own timing
+(``build/signoff/okara_eq``)::
+
+     sign-off      flow    diff  endpoint (max, worst 100 of each side)
+        1.091     1.091   +0.2p  u_merge.u_egress.out_data_q[28]$_DFFE_PP0P_/D
+        1.094     1.092   -2.8p  u_ingress.cfg_llr_shift_q[2]$_DFFE_PP0P_/D
+        1.439     1.420  -18.7p  u_ingress.in_data_q[45]$_DFFE_PP0P_/D
+    compared 101 endpoints, largest difference 18.7 ps, 0 over 20 ps
+
+     sign-off      flow    diff  endpoint (min, worst 100 of each side)
+        0.109     0.109   -0.1p  u_engine_bwd.u_control.stepping$_DFFE_PP0P_/SCD
+    compared 101 endpoints, largest difference 0.6 ps, 0 over 20 ps
+
+Setup at ss and hold at ff agree within 18.7 ps and 0.6 ps. Every setup endpoint but one agrees within 5 ps. The
+exception is the ingress port register ``in_data_q[45]``, on a path from its input port, which the flow reads 18.7 ps
+tighter than sign-off; why its input path differs was not traced.
