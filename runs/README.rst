@@ -508,6 +508,17 @@ Hold is at the fast corner. Area is standard cells without the 13 SRAMs.
      - 0
      - 113,923
      - ``signoff_runs.rst``, ``placed_timing.rst``, ``route_clock_tree.rst``, ``status_and_reset_tests.rst``
+   * - ninth base, commit d03b543 (held data mend of commit 74db787): make signoff --record from an empty build
+       folder, both sign-off runs at ``-j 6``
+     - whole sign-off: ``okara_eq`` and ``okara_eq_b`` PASS, every project check of both levels passes, the reset path
+       check included; ``make placed-slack`` passes
+     - +0.310 at placement, +1.091 (A), +0.706 at 9.615 ns
+     - 0
+     - +0.103 (shift, ff)
+     - 0 edges (0 after repair)
+     - 0
+     - 113,962
+     - ``signoff_runs.rst``, ``placed_timing.rst``, ``route_clock_tree.rst``, ``status_and_reset_tests.rst``
 
 Routed base: partial sign-off
 -----------------------------

@@ -114,10 +114,36 @@ timing, and was then run again alone (``signoff_runs.rst``, record run of the ei
 handoff-timing-b`` then ran again on the second run's files and passed with the same figures. Both views give the same ``views_check.txt``: ``core_clk``
 insertion 3.285 to 3.751 ns at ss, clock-to-output 2.635 to 6.571 ns at ss and 0.958 to 2.393 ns at ff.
 
+Ninth base
+----------
+
+The record run of the ninth base (commit d03b543) built both revisions' views by the same recipe and ran ``make
+handoff-timing`` and ``make handoff-timing-b`` after each sign-off run. Revision A::
+
+    capacitance 1611.736 pF delivered, 1611.736 pF sign-off, ratio 1.0000
+    compared 143705 and 143705 nets, 0 over 0.1% or missing: PASS
+    compared 100 endpoints, largest difference 5.3 ps, 0 over 20 ps
+    build/handoff/a/okara_eq_slow.lib: 276 clock-to-output and 8 insertion tables, 0 over 40 and 5 ps or unmatched: PASS
+    handoff timing, revision a: PASS
+
+==============================  ===============  ===============  ===============
+Largest difference (ps)         ss               tt               ff
+==============================  ===============  ===============  ===============
+setup, worst 100                5.3              5.1              1.8
+hold, worst 100                 0.0              0.0              0.0
+==============================  ===============  ===============  ===============
+
+Revision B, whose layout equals revision A's since round 1 changed nothing, gave the same SPEF comparison and the
+same largest differences (5.3, 5.1 and 1.8 ps of setup at ss, tt and ff, 0.0 ps of hold) against the sign-off of
+``okara_eq_b`` at 9.615 ns, with every model arc within its tolerance (``handoff timing, revision b: PASS``). Both
+views give the same ``views_check.txt``: ``core_clk`` insertion 3.014 to 3.804 ns at ss, clock-to-output 2.975 to
+6.197 ns at ss and 1.098 to 2.257 ns at ff.
+
 Not checked
 -----------
 
 - The ``shift`` mode's constraints, which the check does not time.
 - The antenna diodes stay out of ``okara_eq.v``, which is the netlist proved equal to the RTL, so a timer of the
-  delivered netlist warns of 450 diode pins not found and leaves out their capacitance.
+  delivered netlist warns of the diode pins not found (324 diodes on the ninth base) and leaves out their
+  capacitance.
 - The resolved constraints repeat each SRAM derate once for each corner's library, which changes nothing.

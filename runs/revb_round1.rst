@@ -274,3 +274,28 @@ cycles), power ratio (0.83% at 9.615 ns), ``out_*`` check (+0.807 ns setup at ``
 hand-off timing check passed (``runs/signoff_runs.rst``, record run of the eighth base). The sign-off's
 ``eco_added_resized_pct`` and ``eco_moved_pct`` goals of that run divided by the seventh base's count, 144,857; with
 nothing changed both were 0 either way, and ``signoff/okara_eq_b.toml`` now divides by the eighth base's 144,189.
+
+Round 1 on the ninth base
+-------------------------
+
+``make signoff`` at commit d03b543 ran the same script on the ninth base. The base had no endpoint under the round's
+0.15 ns margin at 9.615 ns, and the round changed nothing::
+
+    round: base at 9.615 ns
+    round: slow setup wns 0.707 tns 0.000 hold wns 0.454
+    round: fast setup wns 3.217 tns 0.000 hold wns 0.109
+    round: worst slew slack 0.1030, capacitance slack 0.0102
+    round: 0 cells added or resized
+    round: wiring removed from 0 nets
+
+The change report of ``make eco-b-changes`` against the ninth base's final DEF::
+
+    base: 637246 instances, 143224 counted (taps, fill, decap and antenna diodes left out)
+    added or resized 0 of 143224 (0.000 %), limit 3.0 % = 4296: pass
+    moved 0 of 143224 (0.000 %), limit 5.0 % = 7161: pass
+
+Its supply wires (34,140 on ``VGND``, 32,408 on ``VPWR``, none missing or new), both equivalence proofs, scan shift
+(8 chains, 2,656 shift cycles), power ratio (0.84% at 9.615 ns), ``out_*`` check (+0.703 ns setup at ``out_ready``,
++0.874 ns hold), reset path check and hand-off timing check passed (``runs/signoff_runs.rst``, record run of the ninth
+base). The sign-off's ECO goals of that run divided by the eighth base's count, 144,189; with nothing changed both
+were 0 either way, and ``signoff/okara_eq_b.toml`` now divides by the ninth base's 143,224.
