@@ -96,12 +96,12 @@ marked planned.
        setup margin in revision A's repair.
      - placed timing per stage at the slow corner, and revision B's ECO
        round 1, which met 9.615 ns at sign-off with 11 cells resized on the
-       first base and with none changed on the sixth, seventh and eighth
-       (+0.578 ns on the eighth; ``runs/revb_round1.rst``); on the eighth base
+       first base and with none changed on the sixth to ninth bases
+       (+0.706 ns on the ninth; ``runs/revb_round1.rst``); on the ninth base
        every listed stage holds revision B's 0.485 ns budget at placement,
-       S2 with the least margin (0.249 ns), while the forward channel
-       table's difference path misses 10 ns there by 2.034 ns and meets it
-       once routed (``runs/placed_timing.rst``, eighth base)
+       the traceback with the least margin (0.140 ns), and the placed
+       design meets 10 ns with +0.310 ns (``runs/placed_timing.rst``, ninth
+       base)
    * - R8
      - A latency taken from a back-to-back run includes the wait for the
        previous burst, about 2,223 cycles against 1,400, while the limit
@@ -142,8 +142,8 @@ marked planned.
        bases left single edges one track over in the trellis regions, each in
        a met4 strap's gcell column; with half as many met4 straps the seventh
        base leaves none (``runs/route_global_congestion.rst``, run 30), and
-       with single-cut via stacks down to the rails the eighth base leaves
-       none (run 31)
+       with single-cut via stacks down to the rails the eighth and ninth
+       bases leave none (run 31 and the ninth base's record run)
    * - S1
      - At usual channel gains the metric difference between the survivor and
        its neighbour is in the hundreds, so the 4-bit difference saturates
@@ -183,9 +183,9 @@ marked planned.
        ``out_*`` timing at 9.615 ns after the clock tree is built.
      - sign-off clocks check (fifth run), ``out_*`` timing at 9.615 ns
        after the clock tree (``make out-budget-b``, +0.855 ns setup), and
-       revision B's whole sign-off run. The eighth base keeps the egress registers at 3.88 to
-       3.91 ns of latency at the slow corner, their mean 0.07 ns after the clock's, with no clock
-       buffer ahead of the merge gate, and meets ``out_*`` at 9.615 ns with +0.807 ns setup
+       revision B's whole sign-off run. The ninth base keeps the egress registers at 3.99 to
+       4.04 ns of latency at the slow corner, their mean 0.07 ns after the clock's, with no clock
+       buffer ahead of the merge gate, and meets ``out_*`` at 9.615 ns with +0.703 ns setup
    * - S5
      - With ``out_ready`` registered the egress sees a stop one cycle late,
        so it either drops a beat that the receiver did not take or has to
