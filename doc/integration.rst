@@ -191,7 +191,7 @@ Arc (ns)          ss (``slow``)    tt (``typical``)    ff (``fast``)
 These are the figures of ``build/handoff/a/views_check.txt`` of the ninth
 base (record run at commit d03b543). The views of revision B
 (``build/handoff/b/views_check.txt``) give the same figures, because ECO round 1
-changed no cell on the eighth base.
+changed no cell on the ninth base.
 
 
 Supply and keep-out
