@@ -1214,8 +1214,11 @@ module okara_eq_tb;
       restart_ingress_with(set, 0, 1);
       pulse_core_reset();
     end
+    // The last resend puts each burst into the bank that held the other one, because a burst taken before its own
+    // header is stored would run on the cut burst's header and still match when both are the same burst.
     watchdog_cycles = core_cycle + 4000 + 3 * 2500 * count;
-    restart_ingress_with(set, 0, count);
+    restart_ingress_with(set, 1, count - 1);
+    job_queue.push_back(burst_segment(set, 0));
     pulse_core_reset();
 
     drain();
