@@ -46,6 +46,17 @@ xcheck:
 	  grep -v -e 'warning' -e '^ *$$' $(XCHECK_DIR)/sim.log | tail -12; \
 	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log
 
+# testbench runs from drawn start states of the block
+# The gmsk and saturate runs are left out for their length, two minutes each in poppy; their case sets repeat
+# bursts of the kinds that the listed runs start with.
+POWERUP_DIR ?= $(CHECKS_DIR)/powerup
+POWERUP_RUNS ?= '+test=workload' '+test=idle' '+test=paced' '+test=mixed +seed=1' '+test=truncated' \
+	'+test=backpressure +seed=2' '+test=ring' '+test=reset_core' '+test=reset_ring' '+test=reset_both +seed=1'
+
+.PHONY: powerup
+powerup:
+	POWERUP_BUILD=$(abspath $(POWERUP_DIR)) POWERUP_THREADS=$(THREADS) tools/run_powerup.sh $(POWERUP_RUNS)
+
 # unit testbenches of tb/unit, at each direction and lane count that a bench takes
 UNIT_DIR ?= $(CHECKS_DIR)/unit
 
