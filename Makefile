@@ -39,7 +39,7 @@ placed-slack: place
 grt-overflow: grt
 	python3 tools/grt_overflow.py --check --pending signoff/pending $(GRT_DIR)/grt.log
 
-ci: model cases docs bench unit mutants xcheck equivalence place early floorplan-check placed-slack grt-overflow route \
+ci: model cases docs bench unit mutants xcheck powerup equivalence place early floorplan-check placed-slack grt-overflow route \
 	route-check scan-shift equivalence-layout
 
 # The whole sign-off rebuilds revision A to GDS and its hand-off views, signs it off, and runs the project's own checks
