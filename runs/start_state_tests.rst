@@ -9,17 +9,16 @@ beat 0 of it was seen and its bank's flag is 1. With the flags' reset line taken
 then takes the next burst of that bank one cycle after header beat 0, before the burst's channel taps and header
 fields are stored, and the burst leaves with wrong LLRs.
 
-The fault passed every test in CI at commit 167a1e2 for two reasons. The bench's runs start the block from one fixed
-state, or from X in the four-state simulator, where the unknown flag acts as not ready (``paced`` and ``reset_core``
-of that commit's bench pass on the fault there). In ``reset_core``, every resend after a core reset started with the
-burst that the reset had cut, in the same bank, so the early take found a stored header equal to its own and the
-output matched.
+A run from one fixed start state does not show the fault, and neither does a start from X in the four-state
+simulator, where the unknown flag acts as not ready. A resend after a core reset does not show it either when the
+resent burst is the one that the reset cut, in the bank that held it, because the early take then finds a stored
+header equal to its own.
 
-Tests added
-===========
+Tests
+=====
 
-``reset_core`` now ends with a resend that sends the ring set's second burst first, so each burst lands in the bank
-that held the other one (commit 953ac5e). ``make powerup`` runs ``powerup_tb``, which holds the bench, with every
+``reset_core`` ends with a resend that sends the ring set's second burst first, so each burst lands in the bank that
+held the other one (commit 953ac5e). ``make powerup`` runs ``powerup_tb``, which holds the bench, with every
 register and memory bit of the block drawn at 0 or 1 before time 0, for draws 1 to 8 and ten of the bench's runs
 (commit 52492df). ``make ci`` runs it after the four-state check (commit 1fb9b3e).
 
@@ -50,6 +49,9 @@ The RTL column is commit 1fb9b3e. The fault column is the same commit with line 
    * - sign-off ``lock``, ``design``, ``bench``
      - PASS (2, 14 and 16 items)
      - not run
+   * - sign-off ``gatesim``, synthesized and final netlists of the ninth base (final DEF MD5 9f3e0055)
+     - PASS, 24 of 24 items, 570 s
+     - not run
    * - sign-off ``mutants``, ``coverage``
      - PASS: 90.0% and 95.0%, survivors 2, 15, 23 and 90; 99.4% of lines and 99.1% of branches
      - not run
@@ -57,8 +59,7 @@ The RTL column is commit 1fb9b3e. The fault column is the same commit with line 
 On the fault, ``make powerup`` fails ``reset_core`` at all eight draws, ``paced`` at six (1, 2, 4, 6, 7 and 8),
 and ``workload``, ``mixed``, ``truncated``, ``backpressure``, ``ring`` and ``reset_ring`` at five (1, 2, 4, 6 and 8).
 ``paced`` alone fails at draw 7, because it offers each burst only once the engines are idle, so an early take in
-bank 1 is not hidden behind the first burst. Before the ``reset_core`` change, the same target passed ``reset_core``
-at all eight draws on the fault. Excerpt::
+bank 1 is not hidden behind the first burst. Excerpt::
 
     start 2 test=paced                   FAIL    BENCH FAIL paced: mismatch in egress burst 0 of set paced, beat 0 (first differing LLR 0): expected first 1 last 0 data 0f433ad0c334, got first 1 last 0 data 7c00217c07df (core cycle 2570, 25700.0 ns)
     start states: 8 different of 8 seeds
@@ -72,9 +73,9 @@ Unchecked
 =========
 
 ``idle`` and ``reset_both`` pass on the fault at every draw. ``idle`` sends no burst, and ``reset_both`` cuts its
-first burst with both resets and resends that same burst into the bank that held it, as ``reset_core`` did before. The
-``gmsk`` and ``saturate`` runs are not made from drawn start states, for their length of about two minutes each. The
-draws start the RTL only. No netlist is simulated from a drawn start state, and whether the draw reaches the state of
-the kit's latch primitives inside the clock gate cells was not checked. The sign-off's bench and gate-level checks
-have not yet run the changed ``reset_core`` on the synthesized and final netlists, which the next ``make signoff``
-does.
+first burst with both resets and resends that same burst into the bank that held it, as the earlier resends of
+``reset_core`` do. The ``gmsk`` and ``saturate`` runs are not made from drawn start states, for their length of about
+two minutes each. The draws start the RTL only, and whether they reach the state of the kit's latch primitives inside
+the clock gate cells was not checked. The netlists are started from random states by the sign-off's ``gatesim`` check,
+which runs every bench run on the synthesized and final netlists from three random starts and from all ones, in ``make
+signoff`` and not in CI. It passes with the changed ``reset_core``.
